@@ -16,4 +16,167 @@ module art_bank
   output logic [255:0]                   out_data
 );
 
+  // request register
+  logic [LANES-1:0]               lane_valid;
+  logic [LANES-1:0][ROW_BITS-1:0] lane_row;
+  logic                           write_request;
+  logic [ROW_BITS-1:0]            write_address;
+  logic [255:0]                   write_line;
+  logic                           request_enable;
+  logic                           request_clk;
+  logic                           write_enable;
+  logic                           write_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_valid <= '0;
+      write_request <= 1'b0;
+    end else begin
+      lane_valid <= request_valid;
+      write_request <= write_valid;
+    end
+  end
+
+  // Rows and write data are used only under their valid bits. Their gates also keep synthesis
+  // from merging the copies that every bank holds at its own mouth.
+  assign request_enable = |request_valid || reset;
+
+  art_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_enable),
+    .test_enable (test_mode),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    lane_row <= request_row;
+  end
+
+  assign write_enable = write_valid || reset;
+
+  art_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (test_mode),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_address <= write_row;
+    write_line <= write_data;
+  end
+
+  // round-robin over lanes, starting above the last lane served
+  logic [LANES-1:0] after_last;
+  logic [LANES-1:0] after_grant;
+  logic [LANES-1:0] waiting;
+  logic [LANES-1:0] candidates;
+  logic [LANES-1:0] lane_grant;
+  logic             taken;
+
+  assign waiting = lane_valid & after_last;
+  assign candidates = |waiting ? waiting : lane_valid;
+
+  always_comb begin
+    lane_grant = '0;
+    taken = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      lane_grant[l] = candidates[l] && !taken;
+      taken = taken || candidates[l];
+    end
+  end
+
+  always_comb begin
+    after_grant = '0;
+    for (int l = 1; l < LANES; l++) begin
+      after_grant[l] = after_grant[l - 1] || lane_grant[l - 1];
+    end
+  end
+
+  // a node write wins and leaves the lane order as it was
+  always_ff @(posedge clk) begin
+    if (reset)
+      after_last <= '0;
+    else if (!write_request && |lane_valid)
+      after_last <= after_grant;
+  end
+
+  // macro address and enable
+  logic [ROW_BITS-1:0] lane_address;
+  logic [ROW_BITS-1:0] macro_address;
+  logic                macro_enable;
+  logic [255:0]        read_line;
+
+  always_comb begin
+    lane_address = '0;
+    for (int l = 0; l < LANES; l++) begin
+      lane_address = lane_address | (lane_row[l] & {ROW_BITS{lane_grant[l]}});
+    end
+  end
+
+  assign macro_address = write_request ? write_address : lane_address;
+  assign macro_enable = write_request || |lane_valid;
+
+  // line bits 127:0
+  art_sram_node u_low (
+    .clk        (clk),
+    .enable     (macro_enable),
+    .write      (write_request),
+    .address    (macro_address),
+    .write_data (write_line[127:0]),
+    .read_data  (read_line[127:0])
+  );
+
+  // line bits 255:128
+  art_sram_node u_high (
+    .clk        (clk),
+    .enable     (macro_enable),
+    .write      (write_request),
+    .address    (macro_address),
+    .write_data (write_line[255:128]),
+    .read_data  (read_line[255:128])
+  );
+
+  // read valid and lane, beside the macro edge
+  logic             read_valid;
+  logic [LANES-1:0] read_lane;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_valid <= 1'b0;
+      read_lane <= '0;
+    end else begin
+      read_valid <= !write_request && |lane_valid;
+      read_lane <= lane_grant & {LANES{!write_request}};
+    end
+  end
+
+  // output register
+  logic out_enable;
+  logic out_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+      out_lane <= '0;
+    end else begin
+      out_valid <= read_valid;
+      out_lane <= read_lane;
+    end
+  end
+
+  assign out_enable = read_valid || reset;
+
+  art_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_enable),
+    .test_enable (test_mode),
+    .gated_clk   (out_clk)
+  );
+
+  // out_data keeps its last line while idle, so the row merge of the return crossbar ANDs it with out_valid and out_lane
+  always_ff @(posedge out_clk) begin
+    out_data <= read_line;
+  end
+
 endmodule

@@ -36,4 +36,348 @@ module art_fetch
   output logic [COUNT_BITS-1:0]          bus_error_count
 );
 
+  // pending reads, lowest context first
+  logic [CONTEXTS-1:0] pending;
+  logic [CONTEXTS-1:0] pending_set;
+  logic [CONTEXTS-1:0] pending_clear;
+  logic                pending_any;
+  logic [CTX_BITS-1:0] pending_first;
+  logic                select_valid;
+  logic [CTX_BITS-1:0] select_id;
+  logic                select_load;
+  logic                read_taken;
+
+  always_comb begin
+    pending_first = '0;
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      if (pending[c]) begin
+        pending_first = CTX_BITS'(c);
+      end
+    end
+  end
+
+  assign pending_any = |pending;
+  assign read_taken = read_valid && read_grant;
+  assign select_load = pending_any && (!select_valid || read_taken);
+
+  always_comb begin
+    pending_set = '0;
+    pending_clear = '0;
+    pending_set[written_id] = written_valid;
+    pending_clear[pending_first] = select_load;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending <= '0;
+      select_valid <= 1'b0;
+      select_id <= '0;
+    end else begin
+      pending <= (pending | pending_set) & ~pending_clear;
+      if (select_load) begin
+        select_valid <= 1'b1;
+        select_id <= pending_first;
+      end else if (read_taken) begin
+        select_valid <= 1'b0;
+      end
+    end
+  end
+
+  // address queue: the AR register and one spare behind it
+  // A store read is asked for only while the AR register, the spare and the read already granted
+  // hold fewer than two addresses, so the context that arrives the cycle after a grant always finds
+  // room without looking at axi_arready.
+  logic                    context_arriving;
+  logic [CTX_BITS-1:0]     arriving_id;
+  logic [39:0]             arriving_address;
+  logic                    spare_valid;
+  logic [CTX_BITS-1:0]     spare_id;
+  logic [39:0]             spare_address;
+  logic                    address_taken;
+  logic                    address_open;
+  logic [1:0]              address_count;
+
+  assign address_count = 2'(axi_arvalid) + 2'(spare_valid) + 2'(context_arriving);
+  assign read_valid = select_valid && address_count < 2'd2;
+  assign read_id = select_id;
+  assign arriving_address = {region.axi_high, read_context.line, 5'b00000};
+  assign address_taken = axi_arvalid && axi_arready;
+  assign address_open = !axi_arvalid || address_taken;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      context_arriving <= 1'b0;
+      arriving_id <= '0;
+    end else begin
+      context_arriving <= read_taken;
+      if (read_taken) begin
+        arriving_id <= read_id;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      axi_arvalid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (address_open) begin
+      axi_arvalid <= spare_valid || context_arriving;
+      spare_valid <= spare_valid && context_arriving;
+    end else begin
+      spare_valid <= spare_valid || context_arriving;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      axi_araddr <= '0;
+      axi_arid <= '0;
+    end else if (address_open && spare_valid) begin
+      axi_araddr <= spare_address;
+      axi_arid <= spare_id;
+    end else if (address_open && context_arriving) begin
+      axi_araddr <= arriving_address;
+      axi_arid <= arriving_id;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (context_arriving && (spare_valid || !address_open)) begin
+      spare_address <= arriving_address;
+      spare_id <= arriving_id;
+    end
+  end
+
+  // read data beats
+  // A beat is written straight into the lowest free entry, which stays reserved for one cycle.
+  // The rid is looked up in the outstanding vector from a register in the next cycle, and only a
+  // beat with a read outstanding then marks its entry full. This keeps the AXI4 inputs, which
+  // arrive late in the cycle, off everything but the data enables and a few flip-flops.
+  logic [CONTEXTS-1:0]                     outstanding;
+  logic [CONTEXTS-1:0]                     outstanding_set;
+  logic [CONTEXTS-1:0]                     outstanding_clear;
+  logic                                    beat;
+  logic                                    beat_seen;
+  logic [CTX_BITS-1:0]                     beat_id;
+  logic                                    beat_error;
+  logic [BUF_BITS-1:0]                     beat_entry;
+  logic                                    beat_known;
+  logic                                    beat_stale;
+  logic [FETCH_ENTRIES-1:0]                full;
+  logic [FETCH_ENTRIES-1:0]                full_next;
+  logic [FETCH_ENTRIES-1:0]                reserved;
+  logic [FETCH_ENTRIES-1:0]                reserved_next;
+  logic [FETCH_ENTRIES-1:0]                open_entry;
+  logic [FETCH_ENTRIES-1:0]                fill;
+  logic [FETCH_ENTRIES-1:0]                leave;
+  logic [FETCH_ENTRIES-1:0]                write_entry;
+  logic [BUF_BITS-1:0]                     free_first;
+  logic [FETCH_ENTRIES-1:0][255:0]         entry_data;
+  logic [FETCH_ENTRIES-1:0]                entry_error;
+  logic [FETCH_ENTRIES-1:0][CTX_BITS-1:0]  entry_id;
+
+  assign beat = axi_rvalid && axi_rready;
+  assign open_entry = ~full & ~reserved;
+
+  always_comb begin
+    free_first = '0;
+    for (int e = FETCH_ENTRIES - 1; e >= 0; e--) begin
+      if (open_entry[e]) begin
+        free_first = BUF_BITS'(e);
+      end
+    end
+  end
+
+  always_comb begin
+    write_entry = '0;
+    reserved_next = '0;
+    write_entry[free_first] = beat;
+    reserved_next[free_first] = beat;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_seen <= 1'b0;
+      beat_id <= '0;
+      beat_error <= 1'b0;
+      beat_entry <= '0;
+    end else begin
+      beat_seen <= beat;
+      beat_id <= axi_rid;
+      beat_error <= axi_rresp != 2'b00 || !axi_rlast;
+      beat_entry <= free_first;
+    end
+  end
+
+  assign beat_known = beat_seen && outstanding[beat_id];
+  assign beat_stale = beat_seen && !outstanding[beat_id];
+
+  always_comb begin
+    outstanding_set = '0;
+    outstanding_clear = '0;
+    fill = '0;
+    outstanding_set[axi_arid] = address_taken;
+    outstanding_clear[beat_id] = beat_known;
+    fill[beat_entry] = beat_known;
+  end
+
+  assign full_next = (full | fill) & ~leave;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      outstanding <= '0;
+      full <= '0;
+      reserved <= '0;
+      axi_rready <= 1'b0;
+    end else begin
+      outstanding <= (outstanding | outstanding_set) & ~outstanding_clear;
+      full <= full_next;
+      reserved <= reserved_next;
+      axi_rready <= |(~full_next & ~reserved_next);
+    end
+  end
+
+  // line buffer
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < FETCH_ENTRIES; e++) begin
+      if (write_entry[e]) begin
+        entry_data[e] <= axi_rdata;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_error <= '0;
+      entry_id <= '0;
+    end else begin
+      for (int e = 0; e < FETCH_ENTRIES; e++) begin
+        if (fill[e]) begin
+          entry_error[e] <= beat_error;
+          entry_id[e] <= beat_id;
+        end
+      end
+    end
+  end
+
+  // returned lines to the scheduler, in arrival order
+  logic [FETCH_ENTRIES-1:0][BUF_BITS-1:0] announce;
+  logic [BUF_BITS-1:0]                    announce_head;
+  logic [BUF_BITS-1:0]                    announce_tail;
+  logic [BUF_BITS:0]                      announce_count;
+  logic                                   announce_pop;
+
+  assign announce_pop = return_valid && return_ready;
+  assign return_valid = announce_count != '0;
+  assign return_buffer = announce[announce_head];
+  assign return_id = entry_id[return_buffer];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      announce_head <= '0;
+      announce_tail <= '0;
+      announce_count <= '0;
+    end else begin
+      if (beat_known) begin
+        announce_tail <= announce_tail + 1'b1;
+      end
+      if (announce_pop) begin
+        announce_head <= announce_head + 1'b1;
+      end
+      announce_count <= announce_count + (BUF_BITS+1)'(beat_known) - (BUF_BITS+1)'(announce_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      announce <= '0;
+    end else if (beat_known) begin
+      announce[announce_tail] <= beat_entry;
+    end
+  end
+
+  // lane reads: request register, two stations, output register
+  // Lanes are served one per cycle. If two ask in one cycle the lowest-numbered lane is served and
+  // the others get no line, and their entries stay full.
+  logic [LANES-1:0]    lane_first;
+  logic [BUF_BITS-1:0] asked_entry;
+  logic                asked;
+  logic [2:0]          stage_valid;
+  logic [2:0][LANES-1:0]    stage_lane;
+  logic [2:0][BUF_BITS-1:0] stage_entry;
+  logic [FETCH_ENTRIES-1:0] read_entry;
+  logic [255:0]        read_data;
+  logic                read_error;
+
+  always_comb begin
+    lane_first = '0;
+    asked_entry = '0;
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (lane_valid[l]) begin
+        lane_first = '0;
+        lane_first[l] = 1'b1;
+        asked_entry = lane_buffer[l];
+      end
+    end
+  end
+
+  assign asked = |lane_valid && full[asked_entry];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid <= '0;
+      stage_lane <= '0;
+      stage_entry <= '0;
+    end else begin
+      stage_valid <= {stage_valid[1:0], asked};
+      stage_lane <= {stage_lane[1:0], lane_first};
+      stage_entry <= {stage_entry[1:0], asked_entry};
+    end
+  end
+
+  always_comb begin
+    read_entry = '0;
+    read_entry[stage_entry[2]] = stage_valid[2];
+    read_data = '0;
+    read_error = 1'b0;
+    for (int e = 0; e < FETCH_ENTRIES; e++) begin
+      read_data = read_data | (entry_data[e] & {256{read_entry[e]}});
+      read_error = read_error | (entry_error[e] & read_entry[e]);
+    end
+  end
+
+  assign leave = read_entry;
+
+  // the data register loads zero when idle, so out_data is zero whenever out_valid is low
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+      out_lane <= '0;
+      out_error <= 1'b0;
+    end else begin
+      out_valid <= stage_valid[2];
+      out_lane <= stage_lane[2] & {LANES{stage_valid[2]}};
+      out_error <= read_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_data <= read_data;
+  end
+
+  // error counters, saturating
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stale_count <= '0;
+      bus_error_count <= '0;
+    end else begin
+      if (beat_stale && !(&stale_count)) begin
+        stale_count <= stale_count + 1'b1;
+      end
+      if (beat_known && beat_error && !(&bus_error_count)) begin
+        bus_error_count <= bus_error_count + 1'b1;
+      end
+    end
+  end
+
 endmodule

@@ -43,7 +43,7 @@ package art_pkg;
 
   // one context, exactly one 256-bit word of the context store
   typedef struct packed {
-    logic [27:0] spare;
+    logic [28:0] spare;
     logic [1:0] pass;
     logic [1:0] status;
     logic [7:0] select;

@@ -10,4 +10,14 @@ module art_req_xbar
   output logic [LANES-1:0][ROW_BITS-1:0] bank_row
 );
 
+  // bank select
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      assign bank_valid[b][l] = request_valid[l] && request_bank[l] == 3'(b);
+    end
+  end
+
+  // every bank sees every lane's row
+  assign bank_row = request_row;
+
 endmodule

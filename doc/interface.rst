@@ -1,0 +1,612 @@
+========================
+Hustlewalk-ART interface
+========================
+
+This document gives what is seen at the ports and ring registers of ``art_top``. The walk, the
+node formats and the internal timing are given in the specification. ``LANES`` is the number of
+lanes built, 4 by default.
+
+Ports
+=====
+
+Every port except the clocks and resets is sampled or driven on the rising edge of the clock in
+its table.
+
+Lookup request
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 9 8 10 53
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``lookup_valid``
+     - in
+     - 1
+     - ``clk``
+     - A lookup is offered.
+   * - ``lookup_ready``
+     - out
+     - 1
+     - ``clk``
+     - The engine can take a lookup.
+   * - ``lookup_key``
+     - in
+     - 128
+     - ``clk``
+     - The key. Key byte 0 is bits [127:120].
+   * - ``lookup_tag``
+     - in
+     - 8
+     - ``clk``
+     - A tag returned unchanged with the lookup's result. Tags need not be unique.
+
+``lookup_ready`` is high while the core is out of reset, its configuration copy is valid, at
+least one lane is enabled, and the intake's skid register is free. The skid register frees when
+a context number is free for its lookup, so at most 64 lookups are in flight, counted from their
+handshake to the handshake of their result.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 9 8 10 53
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``result_valid``
+     - out
+     - 1
+     - ``clk``
+     - A result is offered.
+   * - ``result_ready``
+     - in
+     - 1
+     - ``clk``
+     - The host takes the result.
+   * - ``result_tag``
+     - out
+     - 8
+     - ``clk``
+     - The tag of the lookup.
+   * - ``result_status``
+     - out
+     - 2
+     - ``clk``
+     - The status, as in Results below.
+   * - ``result_value``
+     - out
+     - 38
+     - ``clk``
+     - The value, as in Results below.
+
+Node write
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 9 8 10 53
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``node_wr_valid``
+     - in
+     - 1
+     - ``clk``
+     - A line write is offered.
+   * - ``node_wr_ready``
+     - out
+     - 1
+     - ``clk``
+     - High whenever the core is out of reset.
+   * - ``node_wr_addr``
+     - in
+     - 11
+     - ``clk``
+     - On-chip line number. Bits [2:0] name the bank and bits [10:3] the row address.
+   * - ``node_wr_data``
+     - in
+     - 256
+     - ``clk``
+     - The whole line, byte *i* in bits [8\ *i*\ +7:8\ *i*].
+
+AXI4 read master
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 9 8 10 53
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``axi_arvalid``
+     - out
+     - 1
+     - ``clk``
+     - A read address is offered.
+   * - ``axi_arready``
+     - in
+     - 1
+     - ``clk``
+     - The fabric takes the read address.
+   * - ``axi_araddr``
+     - out
+     - 40
+     - ``clk``
+     - Byte address of one 32-byte line, formed as in the specification, section Regions.
+   * - ``axi_arid``
+     - out
+     - 6
+     - ``clk``
+     - The context number.
+   * - ``axi_rvalid``
+     - in
+     - 1
+     - ``clk``
+     - A read beat is offered.
+   * - ``axi_rready``
+     - out
+     - 1
+     - ``clk``
+     - The engine takes the beat. High while the core is out of reset and the fetch buffer has a
+       free entry.
+   * - ``axi_rdata``
+     - in
+     - 256
+     - ``clk``
+     - The line, byte *i* in bits [8\ *i*\ +7:8\ *i*].
+   * - ``axi_rid``
+     - in
+     - 6
+     - ``clk``
+     - The context number of the read.
+   * - ``axi_rresp``
+     - in
+     - 2
+     - ``clk``
+     - OKAY (0) for a good line. Any other value is an error.
+   * - ``axi_rlast``
+     - in
+     - 1
+     - ``clk``
+     - Must be high, since every read is one beat. Low is an error.
+
+Configuration ring
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 9 8 12 51
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - A ring byte is present.
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ``ring_clk``
+     - The ring byte.
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - ``ring_in_valid`` one cycle later. Low while the ring domain is in reset.
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ``ring_clk``
+     - ``ring_in_data`` one cycle later, with the data bytes of read frames replaced.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 9 8 12 51
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - none
+     - Core clock.
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low. Also the reset of the AXI4 port.
+   * - ``ring_clk``
+     - in
+     - 1
+     - none
+     - Ring clock, asynchronous to ``clk``.
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - Ring reset, active low.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 9 8 12 51
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - Shift enable of the scan chains. Low in functional mode.
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Opens every clock gate and bypasses the reset synchronizers. Low in functional mode.
+   * - ``scan_in``
+     - in
+     - 16
+     - per chain
+     - Scan chain inputs. One chain is clocked by ``ring_clk`` and the others by ``clk``.
+   * - ``scan_out``
+     - out
+     - 16
+     - per chain
+     - Scan chain outputs. Tied low until the chains are stitched.
+
+Handshakes
+==========
+
+The lookup, result, node-write and AXI4 channels are valid and ready links on ``clk``. A transfer
+takes place at a rising edge of ``clk`` at which valid and ready are both high.
+
+* The engine's ready outputs (``lookup_ready``, ``node_wr_ready``, ``axi_rready``) never depend on
+  the valid input of their channel in the same cycle.
+* Once the engine raises ``result_valid`` or ``axi_arvalid``, it holds the signal and its payload
+  unchanged until the transfer. ``axi_arvalid`` does not wait for ``axi_arready``.
+* The engine takes nothing from an input channel without a transfer, so the host may change or
+  withdraw a lookup or node write that has not been taken. The AXI4 fabric follows AXI4.
+* ``result_ready`` may depend on ``result_valid``.
+* At most one result is offered per cycle.
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - ``result_status``
+     - name
+     - ``result_value``
+   * - 0
+     - HIT
+     - The leaf's 38-bit value.
+   * - 1
+     - MISS
+     - Zero.
+   * - 2
+     - FAULT
+     - {9'b0, line address}, the 29-bit line address at which the walk failed.
+   * - 3
+     - BUS_ERROR
+     - {9'b0, line address}, the 29-bit line address of the failed off-chip read.
+
+The causes of each status are given in the specification, section Results. Every accepted lookup
+returns exactly one result unless a core reset drops it.
+
+AXI4 read port
+==============
+
+The engine only reads, so the write address, write data and write response channels are absent.
+Each read is a single beat of one 256-bit line. The AXI4 read-address signals that are left off
+take their default values, which the fabric ties at its side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - signal
+     - value
+   * - ``ARLEN``
+     - 0, one beat.
+   * - ``ARSIZE``
+     - 32 bytes (0b101), the data bus width.
+   * - ``ARBURST``
+     - INCR.
+   * - ``ARCACHE``, ``ARPROT``, ``ARQOS``, ``ARREGION``, ``ARLOCK``
+     - Absent, at their AXI4 defaults (normal, non-cacheable access).
+   * - ``ARUSER``, ``RUSER``
+     - Absent.
+
+``axi_arid`` is the context number, and each context has at most one read outstanding, so up to
+64 reads can be outstanding and no two share an ID. The rules for returned beats follow.
+
+* Beats for different reads may arrive in any order. Each is matched to its context by
+  ``axi_rid``.
+* A beat with ``axi_rresp`` other than OKAY, or with ``axi_rlast`` low, completes its read and
+  ends the lookup with BUS_ERROR. It is counted in ``BUS_ERROR_COUNT``.
+* A beat whose ``axi_rid`` has no read outstanding is taken, dropped, and counted in
+  ``STALE_COUNT``. It has no other effect. An extra beat of a read answered with more than one
+  beat is dropped in this way.
+* ``axi_rready`` is low while the fetch buffer is full, whatever the beat.
+
+Configuration ring
+==================
+
+Frames
+------
+
+The ring carries one byte per ``ring_clk`` cycle while ``ring_in_valid`` is high. Every byte is
+forwarded on ``ring_out_valid`` and ``ring_out_data`` exactly one ``ring_clk`` cycle after it
+arrives. A frame is five consecutive valid bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - byte
+     - contents
+   * - 0
+     - Operation in bits [7:6], register address in bits [5:0].
+   * - 1 to 4
+     - 32-bit data, least significant byte first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - operation
+     - name
+     - effect
+   * - 01
+     - write
+     - The data is written into the register at the fifth byte. The frame is forwarded unchanged.
+   * - 10
+     - read
+     - Bytes 1 to 4 are forwarded with the register's value in place of the data. The value is
+       taken in the cycle in which byte 0 arrives.
+   * - 00, 11
+     - pass
+     - Forwarded unchanged, with no effect.
+
+A cycle with ``ring_in_valid`` low ends any frame. A frame shorter than five bytes has no effect,
+although a short read frame still has its received data bytes replaced. A sixth consecutive valid
+byte starts a new frame.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 22 9 8 16 36
+
+   * - address
+     - name
+     - width
+     - access
+     - reset value
+     - meaning
+   * - 0x00
+     - ``ROOT``
+     - 32
+     - rw
+     - 0x0000_0000
+     - Root pointer, kind in bits [31:29] and line address in bits [28:0].
+   * - 0x01
+     - ``ONCHIP_BASE``
+     - 18
+     - rw
+     - 0x0_0000
+     - Line address bits [28:11] of the on-chip lines.
+   * - 0x02
+     - ``OFFCHIP_LOW``
+     - 29
+     - rw
+     - 0x0000_0800
+     - Lowest off-chip line address.
+   * - 0x03
+     - ``OFFCHIP_HIGH``
+     - 29
+     - rw
+     - 0x1FFF_FFFF
+     - Highest off-chip line address.
+   * - 0x04
+     - ``AXI_HIGH``
+     - 6
+     - rw
+     - 0x00
+     - Bits [39:34] of every AXI4 read address.
+   * - 0x05
+     - ``LANE_ENABLE``
+     - ``LANES``
+     - rw
+     - all ones
+     - Bit *l* enables dispatch into lane *l*.
+   * - 0x10
+     - ``LANE_DRAINED``
+     - ``LANES``
+     - ro
+     - 0
+     - Bit *l* is high while lane *l* is disabled and empty.
+   * - 0x11
+     - ``STALE_COUNT``
+     - 16
+     - ro
+     - 0
+     - Read beats dropped because their ``axi_rid`` had no read outstanding.
+   * - 0x12
+     - ``BUS_ERROR_COUNT``
+     - 16
+     - ro
+     - 0
+     - Read beats with an error.
+   * - 0x13
+     - ``FAULT_COUNT``
+     - 16
+     - ro
+     - 0
+     - Results with status FAULT taken at the result port.
+   * - 0x14
+     - ``STATUS``
+     - 1
+     - ro
+     - 0
+     - Bit 0 is high while a configuration transfer to the core is in flight or a written value
+       waits for one.
+
+Every other address reads zero and ignores writes. Register bits above a register's width read
+zero and ignore writes, and writes to read-only registers are ignored. The reset values map line
+addresses 0 to 0x7FF on-chip and every higher address off-chip, with an empty root, so every
+lookup ends with MISS until ``ROOT`` is written.
+
+The counters count in the core, saturate at 0xFFFF, and clear only on a core reset. Reading them
+does not clear them.
+
+Timing of the copies
+--------------------
+
+The core works on copies of the writable registers, and the ring registers from 0x10 up are
+copies of the core's state. Every transfer of the writable registers carries all six together,
+and they change in the core at one ``clk`` edge.
+
+* A write reaches the core within 16 ``ring_clk`` cycles of the frame's fifth byte. A read of
+  ``STATUS`` that returns bit 0 low shows that every earlier write has reached the core.
+* Once the core's counters and drained bits stop changing, the ring registers show their values
+  within 16 ``ring_clk`` cycles.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - case
+     - outcome
+   * - A node write and lookup reads on one bank in one cycle
+     - The write wins the bank. Each losing read is issued again on its lane's next turn and
+       returns the line as it is then. Only the lookup's latency changes.
+   * - A node write and a lookup read of one line
+     - A lookup accepted at or after the edge that accepts the write sees the new line. A lookup
+       accepted earlier sees the old line or the new one, each whole.
+   * - Two node writes to one line
+     - Writes take effect in the order in which they are accepted, so the later one stays.
+   * - Two lanes on one bank in one cycle
+     - The bank serves one lane, in round robin among the lanes that ask. The others read again
+       on their next turn. Results are unchanged.
+   * - Several lanes with results in one cycle
+     - Each lane has a result queue of two entries, and the queues merge onto the result port
+       one result per cycle in round robin. The order of results is free.
+   * - Off-chip beats out of order
+     - Allowed. Each beat is matched by ``axi_rid``.
+   * - A read beat with no read outstanding
+     - Taken, dropped and counted in ``STALE_COUNT``.
+   * - A ring write while a configuration transfer is in flight
+     - The write is carried by the next transfer, which starts when the current one ends.
+   * - A change of the region bounds while lookups are in flight
+     - Every step of a walk checks the bounds, so a lookup in flight can use the old bounds for
+       some lines and the new ones for others. Firmware changes them only while no lookup is in
+       flight.
+   * - A change of ``ROOT`` while lookups are in flight
+     - Each lookup takes ``ROOT`` once, at intake. Lookups accepted after a read of ``STATUS``
+       that returns bit 0 low use the new root.
+   * - Clearing a lane's enable while it holds lookups
+     - The lane finishes them, and every one returns its result. ``LANE_DRAINED`` then shows the
+       lane drained.
+
+Node writes and lookups
+=======================
+
+A node write replaces one whole line at once. A node that lies in one line (a node4 or a leaf) may
+be rewritten in place, and a lookup sees either the old node or the new one. A line must be
+written before any line that points to it.
+
+A node that spans several lines (a node16, node48 or node256) is never rewritten in place, because
+a lookup between two of its reads would combine old and new lines. Firmware replaces it in three
+steps.
+
+1. Write the new node into free lines.
+2. Write the one parent line that points to the node, now pointing to the new copy. If the node is
+   the root, write ``ROOT`` through the ring instead and read ``STATUS`` until bit 0 is low.
+3. Reuse the old lines only after every lookup accepted before the parent write was accepted (or
+   before that ``STATUS`` read returned) has returned its result.
+
+A lookup then sees the old node or the new one, never a mix. The same waiting rule applies to any
+line that a write unlinks from the tree.
+
+Resets
+======
+
+A domain is in reset as defined in the specification, section Resets. No port accepts a transfer
+while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - port
+     - reset
+     - value in reset
+   * - ``lookup_ready``
+     - core
+     - Low.
+   * - ``result_valid``
+     - core
+     - Low.
+   * - ``node_wr_ready``
+     - core
+     - Low.
+   * - ``axi_arvalid``
+     - core
+     - Low.
+   * - ``axi_rready``
+     - core
+     - Low.
+   * - ``ring_out_valid``
+     - ring
+     - Low. ``ring_in_valid`` is ignored.
+
+The reset synchronizer takes two ``clk`` cycles to assert the core reset. In those cycles the
+ports still follow their normal rules, and a transfer taken then is dropped with the rest of the
+core's state. The fabric's port, reset by the same ``rst_n``, ignores ``axi_arvalid`` in that time.
+The minimum length of each reset is given in the specification, section Minimum reset lengths.
+
+After a core reset, firmware has nothing to do. The core fetches its configuration from the ring
+again, and ``lookup_ready`` stays low until the copy has arrived. ``node_wr_ready`` is high from
+the end of the reset, and the node store keeps the tree written before the reset. Lookups that
+were in flight return no result, and the host issues them again if it needs them.
+
+After a ring reset alone, the core keeps its configuration, and lookups go on. Because the first
+transfer after it carries every writable register, firmware writes the whole configuration again
+while no lookup is in flight.
