@@ -30,11 +30,23 @@
   "bench": {
     "top": "art_tb",
     "files": ["tb/macros/fakeram_256x128.v", "tb/macros/fakeregfile_64x64.v", "tb/art_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=bank",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=axi +seed=3",
+      "+test=writes +seed=4",
+      "+test=ring +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=ring_reset +seed=7",
+      "+test=resets +seed=8",
+      "+test=cases +seed=9 +cases=onchip_mixed,offchip_mixed,faults,root_empty,root_invalid,root_outside,workload,bank0,bank7"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/art_model.py",

@@ -448,8 +448,9 @@ Latency of an idle engine
 On an idle engine with ``result_ready`` high, a lookup whose root is an on-chip leaf reaches
 ``REQ`` |A| cycles after its handshake edge. Its line reaches ``OPD`` 6 cycles later, its context
 reaches ``NXT`` 3 cycles after that, and ``result_valid`` rises |B| cycles after ``NXT``. The
-testbench measures the handshake-to-result latency of such a lookup in each bank and reports the
-bank latency as that count less |A|, 3 and |B|.
+testbench counts from the handshake edge to the edge that loads ``result_valid`` high, in each
+bank, and reports the bank latency as that count less |A|, 3 and |B|. With the figures of this
+section the count is 15 cycles for every bank.
 
 Throughput
 ----------
@@ -614,9 +615,11 @@ Core reset alone
   and the counters clear.
 * The node store keeps its contents, so the tree written before the reset is walked after it. A
   node write accepted before the reset is either written whole or not at all.
-* When the reset ends, the core raises its resend request. The ring sends every held register,
-  ``config_valid`` rises when the copy arrives, and only then can ``lookup_ready`` rise. Firmware
-  has nothing to do.
+* The core raises its resend request from the start of the reset and holds it until a copy
+  arrives. The ring loads its held copy from its registers when that transfer starts and sends
+  every held register. The core takes the copy at the earliest in the third ``clk`` cycle after
+  the reset ends, ``config_valid`` rises, and only then can ``lookup_ready`` rise. Firmware has
+  nothing to do.
 * The ring domain is not disturbed. It keeps forwarding frames, and its counter registers keep
   the last values that crossed until a transfer brings the cleared ones.
 
@@ -895,4 +898,4 @@ The estimate at synthesis is 52,500 instances at 4 lanes. With the hold buffers 
 holds about 65,000 instances in about 11,400 um².
 
 .. |A| replace:: 4
-.. |B| replace:: 5
+.. |B| replace:: 2

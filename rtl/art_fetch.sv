@@ -47,14 +47,32 @@ module art_fetch
   logic                select_load;
   logic                read_taken;
 
+  // lowest pending context in two levels of eight, to keep the search shallow
+  logic [7:0] group_any;
+  logic [2:0] group_first;
+  logic [7:0] group_bits;
+  logic [2:0] member_first;
+
   always_comb begin
-    pending_first = '0;
-    for (int c = CONTEXTS - 1; c >= 0; c--) begin
-      if (pending[c]) begin
-        pending_first = CTX_BITS'(c);
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |pending[8*g +: 8];
+    end
+    group_first = '0;
+    for (int g = 7; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group_first = 3'(g);
+      end
+    end
+    group_bits = pending[8*group_first +: 8];
+    member_first = '0;
+    for (int m = 7; m >= 0; m--) begin
+      if (group_bits[m]) begin
+        member_first = 3'(m);
       end
     end
   end
+
+  assign pending_first = {group_first, member_first};
 
   assign pending_any = |pending;
   assign read_taken = read_valid && read_grant;
@@ -102,7 +120,7 @@ module art_fetch
   assign read_id = select_id;
   assign arriving_address = {region.axi_high, read_context.line, 5'b00000};
   assign address_taken = axi_arvalid && axi_arready;
-  assign address_open = !axi_arvalid || address_taken;
+  assign address_open = !axi_arvalid || axi_arready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -149,10 +167,9 @@ module art_fetch
   end
 
   // read data beats
-  // A beat is written straight into the lowest free entry, which stays reserved for one cycle.
-  // The rid is looked up in the outstanding vector from a register in the next cycle, and only a
-  // beat with a read outstanding then marks its entry full. This keeps the AXI4 inputs, which
-  // arrive late in the cycle, off everything but the data enables and a few flip-flops.
+  // Every R channel input is registered first, because the fabric leaves only 45% of the cycle.
+  // The rid is looked up in the outstanding vector from that register, and the beat is written
+  // into the lowest free entry, which only a beat with a read outstanding marks full.
   logic [CONTEXTS-1:0]                     outstanding;
   logic [CONTEXTS-1:0]                     outstanding_set;
   logic [CONTEXTS-1:0]                     outstanding_clear;
@@ -160,80 +177,80 @@ module art_fetch
   logic                                    beat_seen;
   logic [CTX_BITS-1:0]                     beat_id;
   logic                                    beat_error;
-  logic [BUF_BITS-1:0]                     beat_entry;
+  logic [255:0]                            beat_data;
   logic                                    beat_known;
   logic                                    beat_stale;
   logic [FETCH_ENTRIES-1:0]                full;
   logic [FETCH_ENTRIES-1:0]                full_next;
-  logic [FETCH_ENTRIES-1:0]                reserved;
-  logic [FETCH_ENTRIES-1:0]                reserved_next;
-  logic [FETCH_ENTRIES-1:0]                open_entry;
   logic [FETCH_ENTRIES-1:0]                fill;
   logic [FETCH_ENTRIES-1:0]                leave;
   logic [FETCH_ENTRIES-1:0]                write_entry;
   logic [BUF_BITS-1:0]                     free_first;
+  logic [BUF_BITS:0]                       free_count;
   logic [FETCH_ENTRIES-1:0][255:0]         entry_data;
   logic [FETCH_ENTRIES-1:0]                entry_error;
   logic [FETCH_ENTRIES-1:0][CTX_BITS-1:0]  entry_id;
 
   assign beat = axi_rvalid && axi_rready;
-  assign open_entry = ~full & ~reserved;
-
-  always_comb begin
-    free_first = '0;
-    for (int e = FETCH_ENTRIES - 1; e >= 0; e--) begin
-      if (open_entry[e]) begin
-        free_first = BUF_BITS'(e);
-      end
-    end
-  end
-
-  always_comb begin
-    write_entry = '0;
-    reserved_next = '0;
-    write_entry[free_first] = beat;
-    reserved_next[free_first] = beat;
-  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       beat_seen <= 1'b0;
       beat_id <= '0;
       beat_error <= 1'b0;
-      beat_entry <= '0;
     end else begin
       beat_seen <= beat;
       beat_id <= axi_rid;
       beat_error <= axi_rresp != 2'b00 || !axi_rlast;
-      beat_entry <= free_first;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_data <= axi_rdata;
   end
 
   assign beat_known = beat_seen && outstanding[beat_id];
   assign beat_stale = beat_seen && !outstanding[beat_id];
 
   always_comb begin
+    free_first = '0;
+    for (int e = FETCH_ENTRIES - 1; e >= 0; e--) begin
+      if (!full[e]) begin
+        free_first = BUF_BITS'(e);
+      end
+    end
+  end
+
+  always_comb begin
     outstanding_set = '0;
     outstanding_clear = '0;
+    write_entry = '0;
     fill = '0;
     outstanding_set[axi_arid] = address_taken;
     outstanding_clear[beat_id] = beat_known;
-    fill[beat_entry] = beat_known;
+    write_entry[free_first] = beat_seen;
+    fill[free_first] = beat_known;
   end
 
   assign full_next = (full | fill) & ~leave;
 
+  always_comb begin
+    free_count = '0;
+    for (int e = 0; e < FETCH_ENTRIES; e++) begin
+      free_count = free_count + (BUF_BITS+1)'(!full_next[e]);
+    end
+  end
+
+  // a beat taken now still needs an entry next cycle, so it counts against the free entries
   always_ff @(posedge clk) begin
     if (reset) begin
       outstanding <= '0;
       full <= '0;
-      reserved <= '0;
       axi_rready <= 1'b0;
     end else begin
       outstanding <= (outstanding | outstanding_set) & ~outstanding_clear;
       full <= full_next;
-      reserved <= reserved_next;
-      axi_rready <= |(~full_next & ~reserved_next);
+      axi_rready <= free_count > (BUF_BITS+1)'(beat);
     end
   end
 
@@ -241,7 +258,7 @@ module art_fetch
   always_ff @(posedge clk) begin
     for (int e = 0; e < FETCH_ENTRIES; e++) begin
       if (write_entry[e]) begin
-        entry_data[e] <= axi_rdata;
+        entry_data[e] <= beat_data;
       end
     end
   end
@@ -292,13 +309,13 @@ module art_fetch
     if (reset) begin
       announce <= '0;
     end else if (beat_known) begin
-      announce[announce_tail] <= beat_entry;
+      announce[announce_tail] <= free_first;
     end
   end
 
   // lane reads: request register, two stations, output register
-  // Lanes are served one per cycle. If two ask in one cycle the lowest-numbered lane is served and
-  // the others get no line, and their entries stay full.
+  // Lanes are served one per cycle. If two ask in one cycle the lowest-numbered lane is served, the
+  // others get no line, and an entry that only they asked for stays full.
   logic [LANES-1:0]    lane_first;
   logic [BUF_BITS-1:0] asked_entry;
   logic                asked;

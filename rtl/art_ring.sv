@@ -37,12 +37,8 @@ module art_ring
   localparam logic [5:0] ADDRESS_STATUS = 6'h14;
 
   localparam pointer_t ROOT_RESET = '0;
-  localparam region_t REGION_RESET = '{
-    onchip_base: 18'd0,
-    offchip_low: 29'h0000_0800,
-    offchip_high: 29'h1FFF_FFFF,
-    axi_high: 6'd0
-  };
+  // onchip_base, offchip_low, offchip_high, axi_high
+  localparam region_t REGION_RESET = {18'd0, 29'h0000_0800, 29'h1FFF_FFFF, 6'd0};
 
   localparam logic [2:0] BYTE_SKIP = 3'd5;
 

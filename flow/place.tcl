@@ -1,0 +1,60 @@
+source $::env(PROJECT_ROOT)/flow/stage.tcl
+
+read_libraries
+read_db $build/2_3_pdn.odb
+read_constraints $project/constraints/art_top.func.sdc
+check_constraints
+set_dont_use $::env(DONT_USE_CELLS)
+
+# parasitics estimate
+# The platform's clock estimate is an average over all layers, far above the M5 that the tree
+# uses, so clock wires are estimated on M5 alone.
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# global placement
+# The timing-driven mode repairs the whole design inside every one of its passes, which does not
+# end in reasonable time at this size, so timing is repaired once after placement instead.
+set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.65}]
+global_placement -density $density
+
+# repair at the slow corner
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 10
+estimate_parasitics -placement
+
+# legalization
+detailed_placement
+check_placement -verbose
+save_stage 3_place
+
+# timing at placement
+# Clocks are still ideal, so the slack is that of the data paths alone, with the derates and the
+# uncertainty of the functional mode.
+set reports $build/reports
+file mkdir $reports
+estimate_parasitics -placement
+set worst [worst_slack -max]
+set total [total_negative_slack -max]
+set cells 0
+set cell_area 0.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts [format "place: worst setup slack %.3f ns, total negative slack %.1f ns, %d cells in %.1f um2" \
+  [expr {$worst / 1000.0}] [expr {$total / 1000.0}] $cells $cell_area]
+set report [open $reports/3_place_summary.txt w]
+puts $report [format "worst_slack_ns %.3f\ntns_ns %.3f\ncells %d\ncell_area_um2 %.1f" \
+  [expr {$worst / 1000.0}] [expr {$total / 1000.0}] $cells $cell_area]
+close $report
+report_checks -path_delay max -group_path_count 10 -format end -digits 1 > $reports/3_place_endpoints.rpt
+report_checks -path_delay max -fields {slew cap fanout input_pins nets} -digits 1 > $reports/3_place_worst.rpt
+report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -fields {slew cap fanout input_pins} -digits 1 > $reports/3_place_paths.rpt

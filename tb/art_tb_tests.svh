@@ -1,0 +1,1087 @@
+    // node4 line from four branch bytes and pointers
+    static function automatic logic [255:0] make_node4(input int prefix_length, input int count, input logic [127:0] key, input int depth,
+                                                       input logic [7:0] bytes [4], input logic [31:0] pointers [4]);
+      logic [31:0] branches;
+      logic [127:0] words;
+      for (int j = 0; j < 4; j++) begin
+        /*verilator unroll_disable*/
+        branches[8 * j +: 8] = bytes[j];
+        words[32 * j +: 32] = pointers[j];
+      end
+      return node4_line(prefix_length, count, key, depth, branches, words);
+    endfunction
+
+    static function automatic int onchip_number(input int row, input int bank);
+      return 8 * row + bank;
+    endfunction
+
+    // sustained conflict-free workload: the k-th line of every lookup lies in bank k
+    static logic [127:0] workload_keys [256];
+
+    static function automatic logic [31:0] build_workload_tree();
+      logic [127:0] key;
+      logic [127:0] key1;
+      logic [127:0] key2;
+      logic [127:0] key3;
+      logic [7:0] bytes0 [16];
+      logic [7:0] bytes1 [16];
+      logic [7:0] bytes2 [16];
+      logic [7:0] bytes3 [16];
+      logic [7:0] branch [4];
+      logic [31:0] pointer [4];
+      int node1;
+      int node2;
+      int node3;
+      int leaf;
+      key = random_key();
+      key = set_key_byte(key, 0, 8'h5a);
+      void'(distinct_bytes(4, bytes0));
+      for (int i = 0; i < 4; i++) begin
+        /*verilator unroll_disable*/
+        branch[i] = bytes0[i];
+        pointer[i] = {KIND_NODE4, onchip_line(onchip_number(i, 1))};
+      end
+      onchip_build[onchip_number(0, 0)] = make_node4(1, 4, key, 0, branch, pointer);
+      for (int i = 0; i < 4; i++) begin
+        /*verilator unroll_disable*/
+        key1 = set_key_byte(key, 1, bytes0[i]);
+        void'(distinct_bytes(4, bytes1));
+        for (int j = 0; j < 4; j++) begin
+          /*verilator unroll_disable*/
+          branch[j] = bytes1[j];
+          pointer[j] = {KIND_NODE4, onchip_line(onchip_number(4 * i + j, 2))};
+        end
+        onchip_build[onchip_number(i, 1)] = make_node4(0, 4, key1, 2, branch, pointer);
+        for (int j = 0; j < 4; j++) begin
+          /*verilator unroll_disable*/
+          node2 = 4 * i + j;
+          key2 = set_key_byte(key1, 2, bytes1[j]);
+          key2 = set_key_byte(key2, 3, 8'($urandom));
+          key2 = set_key_byte(key2, 4, 8'($urandom));
+          void'(distinct_bytes(4, bytes2));
+          for (int k = 0; k < 4; k++) begin
+            /*verilator unroll_disable*/
+            branch[k] = bytes2[k];
+            pointer[k] = {KIND_NODE4, onchip_line(onchip_number(4 * node2 + k, 3))};
+          end
+          onchip_build[onchip_number(node2, 2)] = make_node4(2, 4, key2, 3, branch, pointer);
+          for (int k = 0; k < 4; k++) begin
+            /*verilator unroll_disable*/
+            node3 = 4 * node2 + k;
+            key3 = set_key_byte(key2, 5, bytes2[k]);
+            void'(distinct_bytes(4, bytes3));
+            for (int m = 0; m < 4; m++) begin
+              /*verilator unroll_disable*/
+              branch[m] = bytes3[m];
+              pointer[m] = {KIND_LEAF, onchip_line(onchip_number(4 * node3 + m, 4))};
+            end
+            onchip_build[onchip_number(node3, 3)] = make_node4(0, 4, key3, 6, branch, pointer);
+            for (int m = 0; m < 4; m++) begin
+              /*verilator unroll_disable*/
+              leaf = 4 * node3 + m;
+              workload_keys[leaf] = set_key_byte(key3, 6, bytes3[m]);
+              for (int b = 7; b < 16; b++)
+                workload_keys[leaf] = set_key_byte(workload_keys[leaf], b, 8'($urandom));
+              onchip_build[onchip_number(leaf, 4)] = leaf_line(workload_keys[leaf], random_value());
+            end
+          end
+        end
+      end
+      node1 = 0;
+      return {KIND_NODE4, onchip_line(onchip_number(0, 0))};
+    endfunction
+
+    static task automatic test_workload();
+      region_t region;
+      logic [31:0] root;
+      int first;
+      int interval;
+      int bound;
+      region = cfg_region;
+      region.onchip_base = 18'h00123;
+      cfg_region = region;
+      clear_images();
+      root = build_workload_tree();
+      load_image();
+      configure(root, region, all_lanes);
+      lookup_rate = 100;
+      result_rate = 100;
+      first = results;
+      for (int i = 0; i < 7000; i++)
+        offer(workload_keys[random_below(256)]);
+      wait_results(first + 6500);
+      // The figure is truncated, so the ideal 5/3 cycles at three lanes reads 1666.
+      interval = int'((result_cycle[first + 6499] - result_cycle[first + 499]) / 64'd6);
+      $display("workload: %0d cycles for 6000 results", result_cycle[first + 6499] - result_cycle[first + 499]);
+      $display("FIGURE lookup_interval_x1000 %0d", interval);
+      $display("FIGURE lanes %0d", lanes);
+
+      // five lines per lookup, one line per lane and cycle
+      bound = 5000 / lanes;
+      if (interval > bound)
+        fail($sformatf("lookup interval %0d x1000 cycles is above %0d", interval, bound));
+      wait_idle("workload");
+      check_counters("workload");
+    endtask
+
+    // bank run: latency of a one-line lookup, then a stream whose lines all lie in one bank
+    static logic [127:0] latency_keys [8];
+    static logic [127:0] chain_keys [8][16];
+    static logic [127:0] spread_keys [16];
+
+    static function automatic void build_bank_trees();
+      logic [7:0] bytes0 [16];
+      logic [7:0] bytes1 [16];
+      logic [7:0] branch [4];
+      logic [31:0] pointer [4];
+      logic [127:0] key;
+      logic [255:0] data;
+      for (int b = 0; b < 8; b++) begin
+        /*verilator unroll_disable*/
+        latency_keys[b] = random_key();
+        onchip_build[onchip_number(5, b)] = leaf_line(latency_keys[b], random_value());
+
+        // three-line chain, all in bank b
+        key = random_key();
+        void'(distinct_bytes(4, bytes0));
+        for (int i = 0; i < 4; i++) begin
+          /*verilator unroll_disable*/
+          branch[i] = bytes0[i];
+          pointer[i] = {KIND_NODE4, onchip_line(onchip_number(21 + i, b))};
+        end
+        onchip_build[onchip_number(20, b)] = make_node4(0, 4, key, 0, branch, pointer);
+        for (int i = 0; i < 4; i++) begin
+          /*verilator unroll_disable*/
+          void'(distinct_bytes(4, bytes1));
+          for (int j = 0; j < 4; j++) begin
+            /*verilator unroll_disable*/
+            branch[j] = bytes1[j];
+            pointer[j] = {KIND_LEAF, onchip_line(onchip_number(25 + 4 * i + j, b))};
+            chain_keys[b][4 * i + j] = set_key_byte(set_key_byte(random_key(), 0, bytes0[i]), 1, bytes1[j]);
+            onchip_build[onchip_number(25 + 4 * i + j, b)] = leaf_line(chain_keys[b][4 * i + j], random_value());
+          end
+          onchip_build[onchip_number(21 + i, b)] = make_node4(0, 4, set_key_byte(key, 0, bytes0[i]), 1, branch, pointer);
+        end
+      end
+
+      // node16 root in banks 0 to 2 with leaves spread over every bank
+      void'(distinct_bytes(16, bytes0));
+      key = random_key();
+      data = header_line(0, 16, key, 0);
+      data[127:80] = '0;
+      for (int j = 0; j < 16; j++)
+        data[8 * (16 + j) +: 8] = bytes0[j];
+      onchip_build[400] = data;
+      onchip_build[401] = '0;
+      onchip_build[402] = '0;
+      for (int j = 0; j < 16; j++) begin
+        /*verilator unroll_disable*/
+        spread_keys[j] = set_key_byte(random_key(), 0, bytes0[j]);
+        onchip_build[onchip_number(60 + j, (3 + j) % 8)] = leaf_line(spread_keys[j], random_value());
+        onchip_build[401 + j / 8][32 * (j % 8) +: 32] = {KIND_LEAF, onchip_line(onchip_number(60 + j, (3 + j) % 8))};
+      end
+    endfunction
+
+    static task automatic test_bank();
+      int latency [8];
+      int raw;
+      int worst_latency;
+      int worst_bandwidth;
+      int bandwidth;
+      int first;
+      int span;
+      logic [63:0] window;
+      clear_images();
+      build_bank_trees();
+      load_image();
+      configure({KIND_LEAF, onchip_line(onchip_number(5, 0))}, cfg_region, all_lanes);
+      result_rate = 100;
+      lookup_rate = 100;
+
+      // latency on an idle engine
+      worst_latency = 0;
+      for (int b = 0; b < 8; b++) begin
+        /*verilator unroll_disable*/
+        set_root({KIND_LEAF, onchip_line(onchip_number(5, b))});
+        for (int repeat_count = 0; repeat_count < 2; repeat_count++) begin
+          /*verilator unroll_disable*/
+          cycles(30);
+          first = results;
+          offer(latency_keys[b]);
+          wait_results(first + 1);
+
+          // result_ready is high, so the result is taken one edge after the edge that raised result_valid
+          if (repeat_count == 0)
+            raw = int'(last_latency) - 1;
+          else if (int'(last_latency) - 1 != raw)
+            fail($sformatf("bank %0d: latency %0d then %0d on an idle engine", b, raw, int'(last_latency) - 1));
+        end
+        latency[b] = raw - INTAKE_CYCLES - DECODE_CYCLES - RESULT_CYCLES;
+        $display("bank %0d: handshake to result_valid %0d cycles, bank latency %0d", b, raw, latency[b]);
+        if (latency[b] > worst_latency)
+          worst_latency = latency[b];
+        if (latency[b] != 6)
+          fail($sformatf("bank %0d takes %0d cycles, not 6", b, latency[b]));
+      end
+
+      // bandwidth: every lane reads one bank, which then serves a line every cycle
+      worst_bandwidth = 1000000;
+      span = 1500;
+      for (int b = 0; b < 8; b++) begin
+        /*verilator unroll_disable*/
+        set_root({KIND_NODE4, onchip_line(onchip_number(20, b))});
+        first = results;
+        for (int i = 0; i < span + 300; i++)
+          offer(chain_keys[b][random_below(16)]);
+        wait_results(first + 150 + span);
+        window = result_cycle[first + 149 + span] - result_cycle[first + 149];
+        bandwidth = int'((64'(3 * span) * 64'd1000 + window / 2) / window);
+        $display("bank %0d: %0d lines in %0d cycles, %0d lines per 1000 cycles", b, 3 * span, window, bandwidth);
+        if (bandwidth < worst_bandwidth)
+          worst_bandwidth = bandwidth;
+        if (bandwidth < 1000)
+          fail($sformatf("bank %0d reads %0d lines per 1000 cycles", b, bandwidth));
+        wait_idle("bank bandwidth");
+      end
+      $display("FIGURE bank_latency_max %0d", worst_latency);
+      $display("FIGURE bank_bandwidth_min_x1000 %0d", worst_bandwidth);
+
+      // one lane reads banks of one row and of both rows back to back
+      set_root({KIND_NODE16, onchip_line(400)});
+      set_lanes(8'd1);
+      for (int i = 0; i < 600; i++)
+        offer(i % 7 == 3 ? random_key() : spread_keys[random_below(16)]);
+      wait_idle("one lane");
+      set_lanes(all_lanes);
+      for (int i = 0; i < 600; i++)
+        offer(spread_keys[random_below(16)]);
+      wait_idle("all lanes");
+      check_counters("bank");
+    endtask
+
+    // random trees
+    static task automatic test_random();
+      logic [31:0] root;
+      logic [7:0] lanes_on;
+      axi_latency_min = 1;
+      axi_latency_max = 40;
+      ar_ready_rate = 60;
+      r_valid_rate = 70;
+      result_rate = 85;
+      lookup_rate = 90;
+      for (int round = 0; round < 3; round++) begin
+        /*verilator unroll_disable*/
+        lanes_on = round == 1 ? 8'($urandom) & all_lanes : all_lanes;
+        if (lanes_on == 8'd0)
+          lanes_on = all_lanes;
+        random_tree_setup(100 + random_below(60), 20 + 15 * round, 12, 25, lanes_on, root);
+        offer_random(1500);
+        cycles(500 + random_below(500));
+        inject_stale();
+        cycles(random_below(800));
+        inject_stale();
+        wait_idle("random");
+        check_counters("random");
+      end
+    endtask
+
+    // AXI errors, backpressure, write-back pressure and stale beats
+    static logic [127:0] offchip_root_keys [16];
+
+    static function automatic logic [31:0] build_offchip_root_tree();
+      logic [7:0] bytes [16];
+      logic [255:0] data;
+      logic [28:0] base;
+      logic [28:0] leaf;
+      logic [127:0] key;
+      void'(distinct_bytes(16, bytes));
+      key = random_key();
+      void'(allocate(3, 1'b1, base));
+      data = header_line(1, 16, key, 0);
+      data[127:80] = '0;
+      for (int j = 0; j < 16; j++)
+        data[8 * (16 + j) +: 8] = bytes[j];
+      put_line(base, data);
+      put_line(base + 29'd1, '0);
+      put_line(base + 29'd2, '0);
+      for (int j = 0; j < 16; j++) begin
+        /*verilator unroll_disable*/
+        offchip_root_keys[j] = set_key_byte(key, 1, bytes[j]);
+        void'(allocate(1, j % 2 == 0, leaf));
+        put_line(leaf, leaf_line(offchip_root_keys[j], random_value()));
+        put_word(base + 29'd1 + 29'(j / 8), j % 8, {KIND_LEAF, leaf});
+      end
+      return {KIND_NODE16, base};
+    endfunction
+
+    static task automatic test_axi();
+      logic [31:0] root;
+      region_t region;
+      result_rate = 100;
+      lookup_rate = 100;
+
+      // error responses, random latency and out-of-order beats
+      axi_latency_min = 1;
+      axi_latency_max = 80;
+      ar_ready_rate = 50;
+      r_valid_rate = 60;
+      random_tree_setup(120, 60, 8, 80, all_lanes, root);
+      offer_random(1000);
+      wait_idle("axi errors");
+      check_counters("axi errors");
+
+      // long stalls of both channels under mixed traffic
+      axi_latency_min = 5;
+      axi_latency_max = 30;
+      ar_ready_rate = 100;
+      r_valid_rate = 100;
+      offer_random(2500);
+      for (int i = 0; i < 3; i++) begin
+        /*verilator unroll_disable*/
+        cycles(300);
+        ar_block = 1'b1;
+        cycles(2000);
+        ar_block = 1'b0;
+        cycles(300);
+        r_block = 1'b1;
+        cycles(2000);
+        r_block = 1'b0;
+      end
+      wait_idle("axi stalls");
+
+      // every context goes off chip on its first turn, in many lanes at once
+      region = random_region();
+      region.offchip_high = region.offchip_low + 29'd4095;
+      cfg_region = region;
+      clear_images();
+      root = build_offchip_root_tree();
+      load_image();
+      configure(root, region, all_lanes);
+      axi_latency_min = 1;
+      axi_latency_max = 3;
+      for (int i = 0; i < 2000; i++)
+        offer(i % 9 == 0 ? random_key() : offchip_root_keys[random_below(16)]);
+      wait_idle("write-back pressure");
+      check_counters("write-back pressure");
+
+      // core reset with reads outstanding, then a stale beat
+      axi_latency_min = 100;
+      axi_latency_max = 300;
+      offer_random(600);
+      for (int i = 0; i < 2000 && axi_outstanding == '0; i++)
+        cycles(1);
+      cycles(200);
+      if (axi_outstanding == '0)
+        fail("no AXI read outstanding before the core reset");
+      lookup_queue.delete();
+      core_reset(CORE_RESET_MIN + random_below(20));
+      clear_counts();
+      axi_defaults();
+      for (int i = 0; i < 5000 && !axi_rready; i++)
+        cycles(1);
+      inject_stale();
+      offer_random(800);
+      wait_idle("after core reset");
+      check_counters("after core reset");
+    endtask
+
+    // node writes against lookups
+    static logic [7:0]   member_byte [$];
+    static logic [10:0]  member_line [$];
+    static logic [127:0] member_key [$];
+    static logic [127:0] former_keys [$];
+    static logic [127:0] x_key;
+    static logic [127:0] m_keys [8];
+    static int           pool_next = 32;
+    static int           writes_pushed = 0;
+
+    static function automatic void push_write(input int number, input logic [255:0] data, input logic visible);
+      write_queue.push_back('{visible: visible, addr: 11'(number), data: data});
+      writes_pushed++;
+    endfunction
+
+    static task automatic wait_write_taken();
+      int target;
+      target = writes_pushed;
+      while (writes_accepted < target)
+        @(negedge clk);
+    endtask
+
+    static function automatic void node16_lines(input int area, output logic [255:0] lines [3]);
+      logic [127:0] key;
+      key = set_key_byte(random_key(), 0, 8'h10);
+      lines[0] = header_line(0, member_byte.size(), key, 1);
+      lines[0][127:80] = '0;
+      lines[0][255:128] = random_line();
+      lines[1] = '0;
+      lines[2] = '0;
+      foreach (member_byte[j]) begin
+        /*verilator unroll_disable*/
+        lines[0][8 * (16 + j) +: 8] = member_byte[j];
+        lines[1 + j / 8][32 * (j % 8) +: 32] = {KIND_LEAF, onchip_line(int'(member_line[j]))};
+      end
+    endfunction
+
+    static function automatic logic [255:0] writes_root_line(input int area, input logic [255:0] old);
+      logic [255:0] data;
+      data = old;
+      data[32 * 4 +: 32] = {KIND_NODE16, onchip_line(8 + 3 * area)};
+      return data;
+    endfunction
+
+    static function automatic logic [255:0] m_line(input logic [7:0] choice);
+      logic [7:0] branch [4];
+      logic [31:0] pointer [4];
+      int slot;
+      slot = 0;
+      for (int j = 0; j < 8; j++)
+        if (choice[j] && slot < 4) begin
+          branch[slot] = get_key_byte(m_keys[j], 2);
+          pointer[slot] = {KIND_LEAF, onchip_line(40 + j)};
+          slot++;
+        end
+      for (int j = slot; j < 4; j++) begin
+        /*verilator unroll_disable*/
+        branch[j] = 8'($urandom);
+        pointer[j] = '0;
+      end
+      return make_node4(1, slot, m_keys[0], 1, branch, pointer);
+    endfunction
+
+    static function automatic logic [127:0] writes_lookup_key();
+      int roll;
+      roll = random_below(100);
+      if (roll < 45 && member_key.size() > 0)
+        return member_key[random_below(member_key.size())];
+      if (roll < 60 && former_keys.size() > 0)
+        return former_keys[random_below(former_keys.size())];
+      if (roll < 70)
+        return x_key;
+      if (roll < 90)
+        return m_keys[random_below(8)];
+      return set_key_byte(random_key(), 0, 8'h10);
+    endfunction
+
+    static logic writes_racing = 1'b0;
+
+    static function automatic logic [7:0] free_member_byte();
+      logic [7:0] value;
+      logic taken;
+      value = 8'($urandom);
+      for (int i = 0; i < 256; i++) begin
+        /*verilator unroll_disable*/
+        taken = 1'b0;
+        foreach (member_byte[j])
+          if (member_byte[j] == value)
+            taken = 1'b1;
+        if (!taken)
+          return value;
+        value = value + 8'd1;
+      end
+      return value;
+    endfunction
+
+    static task automatic test_writes();
+      region_t region;
+      logic [255:0] lines [3];
+      logic [255:0] root_data;
+      logic [7:0] branch [4];
+      logic [31:0] pointer [4];
+      logic [7:0] value;
+      logic [7:0] m_bytes [16];
+      logic [37:0] x_value;
+      int area;
+      int retire [2];
+      int remove;
+      region = random_region();
+      cfg_region = region;
+      clear_images();
+
+      // node16 members, leaf X and node4 M under a node4 root
+      member_byte.delete();
+      member_line.delete();
+      member_key.delete();
+      former_keys.delete();
+      pool_next = 64;
+      for (int j = 0; j < 5; j++) begin
+        /*verilator unroll_disable*/
+        value = free_member_byte();
+        member_byte.push_back(value);
+        member_line.push_back(11'(pool_next));
+        member_key.push_back(set_key_byte(set_key_byte(random_key(), 0, 8'h10), 1, value));
+        onchip_build[pool_next] = leaf_line(member_key[j], random_value());
+        pool_next++;
+      end
+      node16_lines(0, lines);
+      for (int k = 0; k < 3; k++)
+        onchip_build[8 + k] = lines[k];
+      x_key = set_key_byte(random_key(), 0, 8'h20);
+      onchip_build[16] = leaf_line(x_key, random_value());
+      void'(distinct_bytes(8, m_bytes));
+      for (int j = 0; j < 8; j++) begin
+        /*verilator unroll_disable*/
+        m_keys[j] = set_key_byte(set_key_byte(set_key_byte(random_key(), 0, 8'h30), 1, 8'h77), 2, m_bytes[j]);
+        onchip_build[40 + j] = leaf_line(m_keys[j], random_value());
+      end
+      onchip_build[17] = m_line(8'h0f);
+      branch[0] = 8'h10;
+      branch[1] = 8'h20;
+      branch[2] = 8'h30;
+      branch[3] = 8'h40;
+      pointer[0] = {KIND_NODE16, onchip_line(8)};
+      pointer[1] = {KIND_LEAF, onchip_line(16)};
+      pointer[2] = {KIND_NODE4, onchip_line(17)};
+      pointer[3] = {3'd7, 29'($urandom)};
+      onchip_build[0] = make_node4(0, 3, random_key(), 0, branch, pointer);
+      load_image();
+      configure({KIND_NODE4, onchip_line(0)}, region, all_lanes);
+      area = 0;
+      retire[0] = 0;
+      retire[1] = 0;
+      result_rate = 90;
+      lookup_rate = 100;
+      write_rate = 100;
+
+      // a write to a line, then a lookup accepted after it, sees the new line
+      for (int i = 0; i < 20; i++) begin
+        /*verilator unroll_disable*/
+        x_value = random_value();
+        push_write(16, leaf_line(x_key, x_value), 1'b1);
+        wait_write_taken();
+        offer(x_key);
+        if (i % 4 == 0) begin
+          offer(x_key);
+          push_write(16, leaf_line(x_key, random_value()), 1'b1);
+        end
+        wait_idle("write then lookup");
+      end
+
+      // inserts by copy and one parent write, racing lookups, junk writes and in-place node4 writes
+      writes_racing = 1'b1;
+      fork
+        begin
+          while (writes_racing) begin
+            if (lookup_queue.size() < 8)
+              offer(writes_lookup_key());
+            @(negedge clk);
+          end
+        end
+        begin
+          while (writes_racing) begin
+            if (write_queue.size() < 2 && random_below(100) < 40)
+              push_write(1024 + random_below(1024), random_line(), 1'b0);
+            @(negedge clk);
+          end
+        end
+        begin
+          for (int step = 0; step < 60; step++) begin
+            /*verilator unroll_disable*/
+            cycles(random_below(60));
+            if (step % 6 == 5) begin
+              push_write(17, m_line(8'($urandom)), 1'b1);
+              push_write(16, leaf_line(x_key, random_value()), 1'b1);
+              continue;
+            end
+            if (member_byte.size() < 16) begin
+              value = free_member_byte();
+              member_byte.push_back(value);
+              member_line.push_back(11'(pool_next));
+              member_key.push_back(set_key_byte(set_key_byte(random_key(), 0, 8'h10), 1, value));
+              push_write(pool_next, leaf_line(member_key[member_key.size() - 1], random_value()), 1'b0);
+              pool_next++;
+            end
+            else begin
+              for (int j = 0; j < 11; j++) begin
+                /*verilator unroll_disable*/
+                remove = random_below(member_byte.size());
+                former_keys.push_back(member_key[remove]);
+                member_byte.delete(remove);
+                member_line.delete(remove);
+                member_key.delete(remove);
+              end
+            end
+
+            // the copy goes to the other area once every lookup that could still read it has returned
+            while (oldest_outstanding() < retire[1 - area])
+              @(negedge clk);
+            node16_lines(1 - area, lines);
+            for (int k = 0; k < 3; k++)
+              push_write(8 + 3 * (1 - area) + k, lines[k], 1'b0);
+            root_data = writes_root_line(1 - area, onchip_image[0]);
+            push_write(0, root_data, 1'b1);
+            wait_write_taken();
+            retire[area] = accepted;
+            area = 1 - area;
+          end
+          writes_racing = 1'b0;
+        end
+      join
+      wait_idle("writes");
+      check_counters("writes");
+    endtask
+
+    // configuration ring: registers, frames, lane enables
+    static task automatic test_ring();
+      logic [31:0] data;
+      logic [31:0] value;
+      logic [31:0] root;
+      logic [7:0] lane_off;
+      logic [5:0] address;
+      logic [31:0] masks [6];
+      masks[0] = 32'hFFFF_FFFF;
+      masks[1] = 32'h0003_FFFF;
+      masks[2] = 32'h1FFF_FFFF;
+      masks[3] = 32'h1FFF_FFFF;
+      masks[4] = 32'h0000_003F;
+      masks[5] = 32'(all_lanes);
+
+      // reset values
+      ring_expect(REG_ROOT, 32'h0, "reset value");
+      ring_expect(REG_ONCHIP_BASE, 32'h0, "reset value");
+      ring_expect(REG_OFFCHIP_LOW, 32'h800, "reset value");
+      ring_expect(REG_OFFCHIP_HIGH, 32'h1FFF_FFFF, "reset value");
+      ring_expect(REG_AXI_HIGH, 32'h0, "reset value");
+      ring_expect(REG_LANE_ENABLE, 32'(all_lanes), "reset value");
+      ring_expect(REG_LANE_DRAINED, 32'h0, "reset value");
+      ring_expect(REG_STALE_COUNT, 32'h0, "reset value");
+      ring_expect(REG_BUS_ERROR_COUNT, 32'h0, "reset value");
+      ring_expect(REG_FAULT_COUNT, 32'h0, "reset value");
+      ring_expect(REG_STATUS, 32'h0, "reset value");
+      ring_expect(6'h06, 32'h0, "unused address");
+      ring_expect(6'h0f, 32'h0, "unused address");
+      ring_expect(6'h15, 32'h0, "unused address");
+      ring_expect(6'h3f, 32'h0, "unused address");
+
+      // writes and reads of every writable register
+      for (int i = 0; i < 3; i++)
+        for (int r = 0; r < 6; r++) begin
+          /*verilator unroll_disable*/
+          value = i == 0 ? 32'hFFFF_FFFF : $urandom;
+          ring_write(6'(r), value);
+          ring_expect(6'(r), value & masks[r], "write and read back");
+        end
+
+      // read-only and unused addresses ignore writes
+      ring_write(REG_LANE_DRAINED, 32'hFFFF_FFFF);
+      ring_write(REG_STALE_COUNT, 32'hFFFF_FFFF);
+      ring_write(REG_BUS_ERROR_COUNT, 32'hFFFF_FFFF);
+      ring_write(REG_FAULT_COUNT, 32'hFFFF_FFFF);
+      ring_write(REG_STATUS, 32'hFFFF_FFFF);
+      ring_write(6'h07, 32'hFFFF_FFFF);
+      ring_write(6'h2a, 32'hFFFF_FFFF);
+      wait_transfer();
+      ring_expect(REG_STALE_COUNT, 32'h0, "read-only register");
+      ring_expect(REG_BUS_ERROR_COUNT, 32'h0, "read-only register");
+      ring_expect(REG_FAULT_COUNT, 32'h0, "read-only register");
+      ring_expect(REG_STATUS, 32'h0, "read-only register");
+      ring_expect(6'h07, 32'h0, "unused address");
+      ring_expect(6'h2a, 32'h0, "unused address");
+
+      // pass-through frames and short frames leave the registers alone
+      ring_write(REG_ROOT, 32'h1234_5678);
+      ring_frame({2'b00, REG_ROOT}, 32'hDEAD_BEEF, 5, 1);
+      ring_frame({2'b11, REG_ROOT}, 32'hDEAD_BEEF, 5, 1);
+      ring_frame({2'b01, REG_ROOT}, 32'hDEAD_BEEF, 4, 1);
+      ring_frame({2'b01, REG_ROOT}, 32'hDEAD_BEEF, 1, 1);
+      ring_frame({2'b10, REG_ROOT}, 32'hDEAD_BEEF, 3, 1);
+      ring_expect(REG_ROOT, 32'h1234_5678, "pass-through and short frames");
+
+      // back-to-back frames: a write takes effect at its fifth byte
+      ring_frame({2'b01, REG_AXI_HIGH}, 32'h0000_0015, 5, 0);
+      ring_frame({2'b10, REG_AXI_HIGH}, 32'h0, 5, 0);
+      ring_frame({2'b01, REG_AXI_HIGH}, 32'h0000_002a, 5, 1);
+      repeat (2) @(negedge ring_clk);
+      if (ring_read_value !== 32'h15)
+        fail($sformatf("read right after a write gives %h", ring_read_value));
+      ring_expect(REG_AXI_HIGH, 32'h2a, "back-to-back write");
+      wait_transfer();
+
+      // a real tree, and one lane disabled and enabled again in mid-traffic
+      random_tree_setup(120, 25, 8, 10, all_lanes, root);
+      result_rate = 100;
+      lookup_rate = 100;
+      for (int lane = 0; lane < lanes; lane++) begin
+        /*verilator unroll_disable*/
+        offer_random(2500);
+        cycles(300);
+        lane_off = all_lanes & ~(8'd1 << lane);
+        ring_write(REG_LANE_ENABLE, 32'(lane_off));
+        data = '0;
+        for (int i = 0; i < 200 && data[lane] == 1'b0; i++)
+          ring_read(REG_LANE_DRAINED, data);
+        if (data !== 32'(8'd1 << lane))
+          fail($sformatf("LANE_DRAINED reads %h with lane %0d disabled in traffic", data, lane));
+        if (lookup_queue.size() == 0)
+          fail("traffic ended before the lane drained");
+        ring_write(REG_LANE_ENABLE, 32'(all_lanes));
+        wait_transfer();
+        wait_copies();
+        ring_expect(REG_LANE_DRAINED, 32'h0, "lane enabled again");
+        wait_idle("lane enable");
+      end
+
+      // no lane enabled: lookups wait
+      set_lanes(8'd0);
+      wait_copies();
+      ring_expect(REG_LANE_DRAINED, 32'(all_lanes), "every lane disabled");
+      progress_exempt = 1'b1;
+      offer(random_lookup_key());
+      for (int i = 0; i < 400; i++) begin
+        /*verilator unroll_disable*/
+        @(negedge clk);
+        if (lookup_ready !== 1'b0)
+          fail("lookup_ready high with no lane enabled");
+      end
+      progress_exempt = 1'b0;
+      last_progress = cycle;
+      set_lanes(all_lanes);
+      wait_idle("lanes enabled again");
+
+      // every lane on one bank
+      clear_images();
+      build_bank_trees();
+      load_image();
+      set_root({KIND_NODE4, onchip_line(onchip_number(20, 6))});
+      for (int i = 0; i < 400; i++)
+        offer(chain_keys[6][random_below(16)]);
+      wait_idle("bank conflicts");
+      check_counters("ring");
+    endtask
+
+    // core reset alone
+    static task automatic test_core_reset();
+      logic [31:0] root;
+      logic [7:0] lane_set;
+      int first;
+      int number;
+      logic [255:0] data;
+      logic [127:0] key;
+      result_rate = 100;
+      lookup_rate = 100;
+      lane_set = all_lanes & ~8'd2;
+      random_tree_setup(120, 30, 8, 10, lane_set, root);
+      offer_random(400);
+      wait_idle("before reset");
+
+      // idle reset: a lookup and a node write wait from the first cycle after it
+      for (number = 0; number < ONCHIP_LINES; number++)
+        if (onchip_image[number][255:166] == '0 && onchip_image[number][127:0] != '0 && onchip_image[number][165:128] != '0)
+          break;
+      key = random_lookup_key();
+      lookup_hold = 1'b1;
+      offer(key);
+      fork
+        core_reset(CORE_RESET_MIN + random_below(40));
+        begin
+          cycles(8);
+          lookup_hold = 1'b0;
+        end
+      join
+      if (number < ONCHIP_LINES) begin
+        data = onchip_image[number];
+        data[165:128] = random_value();
+        push_write(number, data, 1'b1);
+      end
+      // the configuration request crosses the core's reset synchronizer before the copy is taken
+      while (core_reset_now)
+        @(negedge clk);
+      for (int i = 0; i < SYNC_DEPTH + 1; i++) begin
+        /*verilator unroll_disable*/
+        if (lookup_ready !== 1'b0)
+          fail("lookup_ready high before the configuration came back");
+        @(negedge clk);
+      end
+      wait_idle("after idle reset");
+      if (number < ONCHIP_LINES)
+        for (int i = 0; i < leaf_keys.size(); i++)
+          offer(leaf_keys[i]);
+      offer_random(400);
+      wait_idle("after idle reset");
+      check_counters("after idle reset");
+      ring_expect(REG_LANE_DRAINED, 32'(all_lanes & ~lane_set), "drained after reset");
+
+      // reset in mid-traffic with reads outstanding
+      axi_latency_min = 40;
+      axi_latency_max = 200;
+      for (int round = 0; round < 3; round++) begin
+        /*verilator unroll_disable*/
+        offer_random(800);
+        cycles(200 + random_below(600));
+        if (axi_outstanding == '0)
+          cycles(300);
+        lookup_queue.delete();
+        core_reset(CORE_RESET_MIN + random_below(30));
+        clear_counts();
+        offer(random_lookup_key());
+        cycles(200);
+        if (round == 0)
+          inject_stale();
+        offer_random(400);
+        wait_idle("after mid-traffic reset");
+        check_counters("after mid-traffic reset");
+      end
+      axi_defaults();
+
+      // reset from a random state with lanes idle and disabled
+      for (int round = 0; round < 3; round++) begin
+        /*verilator unroll_disable*/
+        set_lanes(all_lanes);
+        offer_random(1200);
+        cycles(200);
+        lane_set = 8'd1 << random_below(lanes);
+        ring_write(REG_LANE_ENABLE, 32'(lane_set));
+        cfg_lane_enable = lane_set;
+        cycles(300 + random_below(400));
+        lookup_queue.delete();
+        core_reset(CORE_RESET_MIN + random_below(30));
+        clear_counts();
+        wait_idle("reset with lanes disabled");
+        wait_transfer();
+        wait_copies();
+        ring_expect(REG_LANE_DRAINED, 32'(all_lanes & ~lane_set), "drained after reset");
+        set_lanes(all_lanes);
+        offer_random(800);
+        wait_idle("all lanes after reset");
+        check_counters("all lanes after reset");
+      end
+    endtask
+
+    // ring reset alone
+    static task automatic test_ring_reset();
+      logic [31:0] root;
+      result_rate = 100;
+      lookup_rate = 95;
+      random_tree_setup(120, 30, 8, 10, all_lanes, root);
+      for (int round = 0; round < 3; round++) begin
+        /*verilator unroll_disable*/
+        offer_random(1500);
+        cycles(300 + random_below(300));
+
+        // a reset in the middle of a write frame
+        fork
+          ring_write(REG_ROOT, $urandom);
+          ring_reset(RING_RESET_MIN + random_below(4));
+        join
+        ring_after_reset();
+        ring_expect(REG_ROOT, 32'h0, "first ring cycle after reset");
+        ring_expect(REG_ONCHIP_BASE, 32'h0, "after ring reset");
+        ring_expect(REG_OFFCHIP_LOW, 32'h800, "after ring reset");
+        ring_expect(REG_OFFCHIP_HIGH, 32'h1FFF_FFFF, "after ring reset");
+        ring_expect(REG_AXI_HIGH, 32'h0, "after ring reset");
+        ring_expect(REG_LANE_ENABLE, 32'(all_lanes), "after ring reset");
+        ring_expect(REG_STATUS, 32'h0, "no transfer after ring reset");
+        if (lookup_queue.size() == 0)
+          fail("traffic ended before the ring reset was checked");
+        wait_idle("after ring reset");
+        check_counters("after ring reset");
+
+        // the configuration is written again
+        configure(cfg_root, cfg_region, all_lanes);
+        offer_random(300);
+        wait_idle("after rewrite");
+      end
+    endtask
+
+    // minimum resets, together, and across a configuration transfer
+    static logic [127:0] sweep_key;
+    static logic [31:0]  sweep_roots [2];
+
+    static function automatic void build_sweep_trees();
+      sweep_key = random_key();
+      onchip_build[200] = leaf_line(sweep_key, random_value());
+      onchip_build[201] = leaf_line(sweep_key, random_value());
+      sweep_roots[0] = {KIND_LEAF, onchip_line(200)};
+      sweep_roots[1] = {KIND_LEAF, onchip_line(201)};
+    endfunction
+
+    static task automatic test_resets();
+      logic [31:0] root;
+      region_t region;
+      int offset;
+      result_rate = 100;
+      lookup_rate = 100;
+      random_tree_setup(100, 30, 8, 10, all_lanes, root);
+      region = cfg_region;
+
+      // minimum core reset, minimum ring reset, both together, from a random state
+      offer_random(800);
+      cycles(random_below(800));
+      lookup_queue.delete();
+      core_reset(CORE_RESET_MIN);
+      clear_counts();
+      offer_random(400);
+      wait_idle("minimum core reset");
+      check_counters("minimum core reset");
+
+      offer_random(800);
+      cycles(random_below(800));
+      ring_reset(RING_RESET_MIN);
+      ring_after_reset();
+      ring_expect(REG_ROOT, 32'h0, "minimum ring reset");
+      wait_idle("minimum ring reset");
+      configure(root, region, all_lanes);
+
+      for (int round = 0; round < 3; round++) begin
+        /*verilator unroll_disable*/
+        offer_random(800);
+        cycles(random_below(800));
+        lookup_queue.delete();
+        fork
+          core_reset(CORE_RESET_MIN);
+          // The ring reset must take effect before the core reset ends, or the ring could still send
+          // the programmed configuration in answer to the core's resend request.
+          begin
+            cycles(random_below(20));
+            ring_reset(RING_RESET_MIN);
+          end
+        join
+        clear_counts();
+        cfg_root = '0;
+        cfg_region = '{onchip_base: 18'd0, offchip_low: 29'h800, offchip_high: 29'h1FFF_FFFF, axi_high: 6'd0};
+        ring_after_reset();
+        ring_expect(REG_ROOT, 32'h0, "both resets");
+        offer(random_key());
+        wait_idle("both resets, default configuration");
+        configure(root, region, all_lanes);
+        offer_random(300);
+        wait_idle("both resets");
+        check_counters("both resets");
+      end
+
+      // two leaves for one key, chosen by ROOT
+      clear_images();
+      cfg_region = region;
+      build_sweep_trees();
+      load_image();
+      set_root(sweep_roots[0]);
+
+      // core reset started in each core cycle of one transfer
+      for (offset = 0; offset < 110; offset++) begin
+        /*verilator unroll_disable*/
+        ring_write(REG_ROOT, sweep_roots[(offset + 1) % 2]);
+        cfg_root = sweep_roots[(offset + 1) % 2];
+        cycles(offset);
+        core_reset(CORE_RESET_MIN);
+        offer(sweep_key);
+        wait_idle("core reset in a transfer");
+        set_root(sweep_roots[offset % 2]);
+        offer(sweep_key);
+        wait_idle("write after core reset in a transfer");
+      end
+
+      // ring reset started in each ring cycle of one transfer
+      for (offset = 0; offset < 14; offset++) begin
+        /*verilator unroll_disable*/
+        alt_root = cfg_root;
+        alt_valid = 1'b1;
+        ring_write(REG_ROOT, sweep_roots[(offset + 1) % 2]);
+        cfg_root = sweep_roots[(offset + 1) % 2];
+        repeat (offset) @(negedge ring_clk);
+        ring_reset(RING_RESET_MIN);
+        ring_after_reset();
+        ring_expect(REG_ROOT, 32'h0, "ring reset in a transfer");
+        offer(sweep_key);
+        wait_idle("ring reset in a transfer");
+        alt_valid = 1'b0;
+        configure(sweep_roots[offset % 2], region, all_lanes);
+        offer(sweep_key);
+        wait_idle("write after ring reset in a transfer");
+      end
+      check_counters("resets");
+    endtask
+
+    // cases written by the model's generator
+    static logic [31:0]  case_config [6];
+    static logic [135:0] case_lookups [16384];
+    static logic [47:0]  case_expect [16384];
+    static logic [31:0]  case_count [1];
+    static string        case_files [6] = '{"config.hex", "onchip.hex", "offchip.hex", "lookups.hex", "expect.hex", "count.hex"};
+
+    static task automatic run_case(input string name);
+      string folder;
+      int handle;
+      int count;
+      int mismatches;
+      region_t region;
+      outcome_t outcome;
+      folder = {"tests/cases/", name, "/"};
+      foreach (case_files[i]) begin
+        /*verilator unroll_disable*/
+        handle = $fopen({folder, case_files[i]}, "r");
+        if (handle == 0) begin
+          fail($sformatf("case file %s%s is missing", folder, case_files[i]));
+          return;
+        end
+        $fclose(handle);
+      end
+      foreach (case_config[i])
+        case_config[i] = 'x;
+      case_count[0] = '0;
+      $readmemh({folder, "count.hex"}, case_count);
+      $readmemh({folder, "config.hex"}, case_config);
+      $readmemh({folder, "onchip.hex"}, onchip_build);
+      $readmemh({folder, "offchip.hex"}, offchip_image);
+      count = int'(case_count[0]);
+      if (count <= 0 || count > 16384) begin
+        fail($sformatf("case %s: count %0d", name, count));
+        return;
+      end
+      $readmemh({folder, "lookups.hex"}, case_lookups, 0, count - 1);
+      $readmemh({folder, "expect.hex"}, case_expect, 0, count - 1);
+      for (int n = 0; n < WINDOW_LINES; n++)
+        offchip_error[n] = 2'd0;
+      region.onchip_base = case_config[1][17:0];
+      region.offchip_low = case_config[2][28:0];
+      region.offchip_high = case_config[3][28:0];
+      region.axi_high = case_config[4][5:0];
+      cfg_region = region;
+      cfg_root = case_config[0];
+      for (int n = 0; n < ONCHIP_LINES; n++)
+        onchip_image[n] = onchip_build[n];
+
+      // the bench's reference against the model's expectation
+      mismatches = 0;
+      for (int i = 0; i < count; i++) begin
+        /*verilator unroll_disable*/
+        outcome = reference_walk(case_lookups[i][127:0], case_config[0], region);
+        if ({8'h00, outcome} !== case_expect[i]) begin
+          mismatches++;
+          if (mismatches <= 4)
+            fail($sformatf("case %s lookup %0d key %h: bench reference gives status %0d value %h, model %h",
+                           name, i, case_lookups[i][127:0], outcome.status, outcome.value, case_expect[i]));
+        end
+      end
+      $display("case %s: %0d lookups, %0d reference mismatches", name, count, mismatches);
+
+      load_image();
+      configure(case_config[0], region, (case_config[5][7:0] & all_lanes) != 8'd0 ? case_config[5][7:0] & all_lanes : all_lanes);
+      for (int i = 0; i < count; i++)
+        lookup_queue.push_back('{forced: 1'b1, tag: case_lookups[i][135:128], key: case_lookups[i][127:0]});
+      wait_idle({"case ", name});
+      set_lanes(all_lanes);
+    endtask
+
+    static task automatic test_cases();
+      string list;
+      string name;
+      result_rate = 90;
+      lookup_rate = 100;
+      axi_latency_min = 1;
+      axi_latency_max = 30;
+      if (!$value$plusargs("cases=%s", list)) begin
+        fail("no +cases= list");
+        return;
+      end
+      name = "";
+      for (int i = 0; i <= list.len(); i++) begin
+        /*verilator unroll_disable*/
+        if (i == list.len() || list[i] == ",") begin
+          if (name.len() > 0)
+            run_case(name);
+          name = "";
+        end
+        else
+          name = {name, list.substr(i, i)};
+      end
+      check_counters("cases");
+    endtask
