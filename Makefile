@@ -5,10 +5,11 @@ SHELL := /bin/bash
 NUM_CORES ?= 4
 SYNTH_CORES ?= $(NUM_CORES)
 PLACE_CORES ?= $(NUM_CORES)
+SIGNOFF_JOBS ?= 4
 
-# trial outline, in um, until RTL freeze
-DIE_WIDTH ?= 318
-DIE_HEIGHT ?= 212
+# outline, in um, from scripts/outline.py with the placed cell area
+DIE_WIDTH ?= 334.962
+DIE_HEIGHT ?= 223.29
 
 BUILD := build/art_top
 LOGS := $(BUILD)/logs
@@ -28,7 +29,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 OPENROAD := openroad -no_init -no_splash -exit
 STAGE_ENV = BUILD_DIR=$(CURDIR)/$(BUILD) PROJECT_ROOT=$(CURDIR) DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT)
 
-.PHONY: all synth floorplan place picture check-sdc check-floorplan early ci ci-flow clean
+.PHONY: all synth floorplan place groute picture check-sdc check-floorplan check-grid early ci ci-flow clean FORCE
 
 all: place
 
@@ -47,10 +48,17 @@ $(BUILD)/vars.tcl: flow/config.mk
 	$(ORFS) vars
 	cp $(BUILD)/orfs/objects/vars.tcl $@
 
+# The outline file changes only when the outline does, so that a new outline rebuilds the floorplan.
+$(BUILD)/outline.mk: FORCE
+	mkdir -p $(BUILD)
+	echo "DIE_WIDTH = $(DIE_WIDTH)" > $@.new
+	echo "DIE_HEIGHT = $(DIE_HEIGHT)" >> $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # floorplan: outline, macros, pins and taps, then scan flops, then the power grid
 floorplan: $(BUILD)/2_3_pdn.odb
 
-$(BUILD)/2_1_floorplan.odb: $(BUILD)/synth.v $(BUILD)/vars.tcl flow/floorplan.tcl flow/stage.tcl $(SDC)
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/synth.v $(BUILD)/vars.tcl $(BUILD)/outline.mk flow/floorplan.tcl flow/stage.tcl $(SDC)
 	mkdir -p $(LOGS)
 	$(STAGE_ENV) $(OPENROAD) -threads $(NUM_CORES) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log
 
@@ -70,13 +78,21 @@ place: $(BUILD)/3_place.odb
 $(BUILD)/3_place.odb: $(BUILD)/2_3_pdn.odb flow/place.tcl flow/stage.tcl $(SDC)
 	$(STAGE_ENV) $(OPENROAD) -threads $(PLACE_CORES) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
 
-# layout picture, also kept with the run records
-picture: $(BUILD)/3_place.png
+# global route for congestion, outside CI
+groute: $(BUILD)/3_groute.odb
 
-$(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/picture.tcl
-	$(STAGE_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl 2>&1 | tee $(LOGS)/3_place_picture.log
+$(BUILD)/3_groute.odb: $(BUILD)/3_place.odb flow/groute.tcl flow/stage.tcl scripts/congestion.py
+	$(STAGE_ENV) $(OPENROAD) -threads $(PLACE_CORES) flow/groute.tcl 2>&1 | tee $(LOGS)/3_groute.log
+	python3 scripts/congestion.py $@ 2>&1 | tee $(BUILD)/reports/3_groute_windows.txt
+
+# layout and congestion pictures, also kept with the run records
+picture: $(BUILD)/3_groute.png
+
+$(BUILD)/3_groute.png: $(BUILD)/3_groute.odb flow/picture.tcl
+	$(STAGE_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl 2>&1 | tee $(LOGS)/3_picture.log
 	mkdir -p runs
-	cp $@ runs/art_top_place.png
+	cp $(BUILD)/3_place.png runs/art_top_place.png
+	cp $(BUILD)/3_groute.png runs/art_top_congestion.png
 
 # checks
 check-sdc: $(BUILD)/3_place.odb
@@ -87,10 +103,15 @@ check-sdc: $(BUILD)/3_place.odb
 check-floorplan: $(BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py $(BUILD)/3_place.odb 2>&1 | tee $(LOGS)/check_floorplan.log
 
-early: $(BUILD)/3_place.odb
-	signoff run signoff/art_top.toml -j $(NUM_CORES) --early $(BUILD)/3_place.odb --out build/signoff/early
+check-grid: $(BUILD)/3_place.odb
+	$(STAGE_ENV) $(OPENROAD) flow/check_grid.tcl 2>&1 | tee $(LOGS)/check_grid.log
 
-ci-flow: place check-sdc check-floorplan early
+early: $(BUILD)/3_place.odb
+	signoff run signoff/art_top.toml --early $(BUILD)/3_place.odb --out build/signoff/early -j $(SIGNOFF_JOBS)
+
+# The checks read the placed database only, so they run side by side.
+ci-flow: place
+	$(MAKE) --no-print-directory -k -j 4 check-sdc check-floorplan check-grid early
 
 ci:
 	signoff run signoff/art_top.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/ci

@@ -99,7 +99,7 @@ or the flow run that covers it.
      - The channels are placement keep-outs of about 13.5 um, counted as halo, with a bank
        pitch of about 47 um. The trial outline is 318 × 212 um, and the freeze outline is
        derived from the measured cell area.
-     - The first placement run (runs/placement_trial.rst), for the fit of the outline, and the
+     - The run record Trial placement, for the fit of the outline, and the
        utilization script, for the freeze outline.
    * - DR-9
      - With every station at the inner corner, about 2,700 wires (four merged return buses, the
@@ -109,7 +109,7 @@ or the flow run that covers it.
      - The lanes sit directly below the north row, which returns straight down into them. The
        rows merge at the corner station on the lanes' east edge, and node writes reach the north
        row from the west.
-     - The first placement run (runs/placement_trial.rst), its congestion map and overflow at
+     - The run record Trial placement, its congestion map and overflow at
        the inner corner.
    * - DR-10
      - From one station per row, a request to bank 7 must cross about 200 um, be arbitrated and
@@ -119,7 +119,7 @@ or the flow run that covers it.
      - A request register at each bank's channel mouth takes the request straight from
        ``REQ``. Arbitration and the macro address start from there, and the bank latency stays
        6 cycles.
-     - The first placement run (runs/placement_trial.rst), its timing of the request and
+     - The run record Trial placement, its timing of the request and
        macro-address paths at SS, and ``+test=bank`` for the latency.
    * - DR-11
      - The size estimate left out part of the return crossbar (5,120 flip-flops, 4,096 AND-OR and
@@ -128,7 +128,7 @@ or the flow run that covers it.
      - medium
      - The estimate is 52,500 instances at synthesis and about 65,000 placed, in about
        11,400 um². ``LANES`` is still set from the first synthesis.
-     - The first placement run (runs/placement_trial.rst), its synthesized and placed cell
+     - The run record Trial placement, its synthesized and placed cell
        counts.
    * - DR-12
      - At each channel mouth about 523 wires cross 11.5 um, and up to 1,380 hold buffers compete
@@ -136,6 +136,6 @@ or the flow run that covers it.
      - medium
      - The channels are widened to about 13.5 um and hold no cells, and the hold buffers sit at
        the mouth beside the bank registers.
-     - The first placement run (runs/placement_trial.rst), its congestion at the channel
+     - The run record Trial placement, its congestion at the channel
        mouths, and the clock-tree run, for the hold buffers per bank. The clock-tree run has
        not yet been run.

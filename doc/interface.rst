@@ -4,7 +4,7 @@ Hustlewalk-ART interface
 
 This document gives what is seen at the ports and ring registers of ``art_top``. The walk, the
 node formats and the internal timing are given in the specification. ``LANES`` is the number of
-lanes built, 4 by default.
+lanes built, 3 in this implementation.
 
 Ports
 =====

@@ -5,8 +5,8 @@ Hustlewalk-ART specification
 Hustlewalk-ART resolves 128-bit metadata keys (object and extent identifiers) for the flash
 translation firmware by walking an adaptive radix tree. The upper levels of the tree are pinned in
 an on-chip node store of 8 banks, and deeper nodes are read over an AXI4 read port. Up to 64
-lookups are in flight, each held as a context, and a number of walker lanes (``LANES``, 4 by
-default) carry the contexts level by level, one line read per lane per cycle. Firmware writes node
+lookups are in flight, each held as a context, and a number of walker lanes (``LANES``, 3 in this
+implementation) carry the contexts level by level, one line read per lane per cycle. Firmware writes node
 lines through a node-write port and sets the region bounds, the root pointer and the lane enables
 through a configuration ring on its own clock.
 
@@ -14,7 +14,8 @@ The block is ``art_top``, a flat ASAP7 design with one core clock ``clk`` at 900
 clock ``ring_clk`` at 100 MHz, about 50,000 standard cells and 20 SRAM macros, in an L-shaped
 outline. The ports, the ring registers and the outcome of requests that meet on one resource are
 given in the interface specification. ``LANES`` may be 3 to 5. It is fixed at the first synthesis
-to the value whose cell count lies nearest 50,000, and the figures below are for 4 lanes.
+to the value whose cell count lies nearest 50,000, which is 3 (the run record Trial synthesis and
+the lane count). Figures below that depend on the lane count are given for 3 lanes.
 
 Units
 =====
@@ -424,7 +425,7 @@ The table counts clock edges from the edge that loads ``REQ``. Edge 10 loads ``R
        result, off-chip or replay.
 
 While its read is out, the context rides in slots 1 to 5 of its own lane. A lane therefore holds
-10 contexts at most, and 4 lanes hold 40 of the 64.
+10 contexts at most, and 3 lanes hold 30 of the 64.
 
 Bank latency
 ------------
@@ -457,8 +458,9 @@ Throughput
 
 With ``LANES`` lanes and no bank conflict the engine sustains ``LANES`` line reads per cycle.
 Lookups that touch five on-chip lines then complete at one every 5/``LANES`` cycles, which is
-1.25 cycles at 4 lanes. This rate needs about 0.8 × 56 = 45 contexts in flight, counting the
-cycles in intake, dispatch and results, and leaves 19 for off-chip waits.
+5/3 cycles at 3 lanes and 1.25 cycles at 4 lanes. At 3 lanes this rate needs about
+0.6 × 56 = 34 contexts in flight, counting the cycles in intake, dispatch and results, and leaves
+30 for off-chip waits.
 
 Node writes
 ===========
@@ -894,8 +896,8 @@ activity of the testbench's workload run.
 
 SLVT cells make up at most 35% of the standard cells.
 
-The estimate at synthesis is 52,500 instances at 4 lanes. With the hold buffers the placed design
-holds about 65,000 instances in about 11,400 um².
+The first synthesis gave 73,316 instances at 3 lanes, 88,338 at 4 and 105,327 at 5, against a
+plan of 52,500 at 4 lanes (the run record Trial synthesis and the lane count).
 
 .. |A| replace:: 4
 .. |B| replace:: 2

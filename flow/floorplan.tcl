@@ -250,38 +250,7 @@ set test_start [track [expr {$ring_start - 4.0 - [llength $test_names] * $north_
 place_edge_pins $test_names north $test_start $north_step
 
 # macro legality
-# Every macro must lie inside the die and outside the notch, on the grids, and clear of the others.
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
-  }
-}
-foreach inst $macros {
-  set box [$inst getBBox]
-  set name [$inst getName]
-  if {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > round($die_width * $dbu) || [$box yMax] > round($die_height * $dbu)} {
-    error "floorplan: $name lies outside the die"
-  }
-  if {[$box xMax] > [lindex $notch 0] && [$box yMax] > [lindex $notch 1]} {
-    error "floorplan: $name reaches into the notch"
-  }
-  if {[$box xMin] % round($site_width * $dbu) || [$box yMin] % round($track_pitch * $dbu)} {
-    error "floorplan: $name is off the site or track grid"
-  }
-  if {[string match "*R90" [$inst getOrient]] || [string match "*R270" [$inst getOrient]]} {
-    error "floorplan: $name is turned by 90 degrees"
-  }
-  foreach other $macros {
-    if {$other eq $inst} {
-      continue
-    }
-    set second [$other getBBox]
-    if {[$box xMin] < [$second xMax] && [$second xMin] < [$box xMax] && [$box yMin] < [$second yMax] && [$second yMin] < [$box yMax]} {
-      error "floorplan: $name overlaps [$other getName]"
-    }
-  }
-}
+check_macros
 
 # west pin order, north to south
 set order [open $build/west_pin_order.txt w]

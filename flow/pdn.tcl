@@ -44,13 +44,29 @@ pdngen
 # shapes of the grid
 # M8 runs along the rails, and pdngen stops on any core grid that holds both (PDN-0179, from its
 # channel repair), so the M8 straps are drawn here from the shapes that pdngen made.
+# Vias are sorted into bands of 5 um by height, so that a strap looks only at its own band and
+# the next ones.
+proc bucket {y} {
+  return [expr {$y / (5 * $::dbu)}]
+}
+
+proc near {table key y0 y1} {
+  set found {}
+  for {set band [expr {[bucket $y0] - 1}]} {$band <= [bucket $y1]} {incr band} {
+    if {[dict exists $table $key,$band]} {
+      lappend found {*}[dict get $table $key,$band]
+    }
+  }
+  return $found
+}
+
 set m8 [$tech findLayer M8]
+set cuts {}
+set pads {}
 set m9 [$tech findLayer M9]
 foreach net {VDD VSS} {
   dict set rails $net {}
   dict set verticals $net {}
-  dict set cuts $net {}
-  dict set pads $net {}
   foreach wire [[$block findNet $net] getSWires] {
     foreach shape [$wire getWires] {
       if {[$shape isVia]} {
@@ -61,10 +77,11 @@ foreach net {VDD VSS} {
         set bottom [[$via getBottomLayer] getName]
         set top [[$via getTopLayer] getName]
         if {$bottom eq "M8" || $top eq "M8"} {
-          dict lappend pads $net [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          dict lappend pads $net,[bucket [$shape yMin]] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         }
         if {$bottom eq "M8" && $top eq "M9"} {
-          dict lappend cuts $net [list [expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+          set cy [expr {([$shape yMin] + [$shape yMax]) / 2}]
+          dict lappend cuts $net,[bucket $cy] [list [expr {([$shape xMin] + [$shape xMax]) / 2}] $cy]
         }
         continue
       }
@@ -143,7 +160,7 @@ foreach y [lsort -integer [dict keys $heights]] {
   set y0 [expr {$y - $strap_half}]
   set y1 [expr {$y + $strap_half}]
   set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
-  foreach piece [strap_pieces $x0 $x1 $y0 $y1 [dict get $pads $other]] {
+  foreach piece [strap_pieces $x0 $x1 $y0 $y1 [near $pads $other $y0 $y1]] {
     lassign $piece p0 p1
     odb::dbSBox_create $wire $m8 $p0 $y0 $p1 $y1 STRIPE
     incr straps
@@ -153,7 +170,7 @@ foreach y [lsort -integer [dict keys $heights]] {
         continue
       }
       set joined 0
-      foreach cut [dict get $cuts $net] {
+      foreach cut [near $cuts $net $y0 $y1] {
         lassign $cut cx cy
         if {$cx > $v0 && $cx < $v1 && $cy > $y0 && $cy < $y1} {
           set joined 1
@@ -178,9 +195,6 @@ foreach y [lsort -integer [dict keys $heights]] {
 }
 puts "pdn: $straps M8 straps, $arrays M8 to M9 via arrays"
 
-# Every supply pin of every cell and macro must reach the grid.
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
+# The grid is checked on the placed database (flow/check_grid.tcl), once every cell is in.
 
 save_stage 2_3_pdn

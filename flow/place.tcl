@@ -16,8 +16,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # global placement
 # The timing-driven mode repairs the whole design inside every one of its passes, which does not
 # end in reasonable time at this size, so timing is repaired once after placement instead.
-set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.65}]
-global_placement -density $density
+# With the stock density penalty the placer diverges while it spreads the cells into the arms of
+# the L, and falls back to a snapshot in which a quarter of the cells overlap. A slower rise of
+# the penalty converges.
+global_placement -density 0.60 -max_phi_coef 0.95
 
 # repair at the slow corner
 estimate_parasitics -placement
@@ -26,8 +28,11 @@ repair_timing -setup -repair_tns 100 -max_passes 10
 estimate_parasitics -placement
 
 # legalization
-detailed_placement
+# Repair buffers on long wires can land deep in the notch or between macros, beyond the stock search
+# window of the legalizer, so the window is widened to 100 um.
+detailed_placement -max_displacement {100 100}
 check_placement -verbose
+global_connect
 save_stage 3_place
 
 # timing at placement

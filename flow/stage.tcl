@@ -45,3 +45,57 @@ proc check_constraints {} {
 proc save_stage {name} {
   write_db $::build/$name.odb
 }
+
+# Every macro must lie inside the die and outside the notch, on the site and M4 track grids, upright
+# or mirrored, and clear of the others. The notch is the corner of the outline that lies inside its
+# bounding box.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set points [[$block getDieAreaPolygon] getPoints]
+  for {set index 0} {$index < [$points size]} {incr index} {
+    set point [$points get $index]
+    if {[$point getX] > [$die xMin] && [$point getX] < [$die xMax] && [$point getY] > [$die yMin] && [$point getY] < [$die yMax]} {
+      set notch [list [$point getX] [$point getY]]
+    }
+  }
+  if {![info exists notch]} {
+    error "macros: the outline has no notch"
+  }
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      error "macros: $name lies outside the die"
+    }
+    if {[$box xMax] > [lindex $notch 0] && [$box yMax] > [lindex $notch 1]} {
+      error "macros: $name reaches into the notch"
+    }
+    if {[$box xMin] % round(0.054 * $dbu) || [$box yMin] % round(0.048 * $dbu)} {
+      error "macros: $name is off the site or track grid"
+    }
+    if {[lsearch {R0 MY MX R180} [$inst getOrient]] < 0} {
+      error "macros: $name is turned by 90 degrees ([$inst getOrient])"
+    }
+    if {[lsearch {FIRM LOCKED COVER} [$inst getPlacementStatus]] < 0} {
+      error "macros: $name is not fixed ([$inst getPlacementStatus])"
+    }
+    foreach other $macros {
+      if {$other eq $inst} {
+        continue
+      }
+      set second [$other getBBox]
+      if {[$box xMin] < [$second xMax] && [$second xMin] < [$box xMax] && [$box yMin] < [$second yMax] && [$second yMin] < [$box yMax]} {
+        error "macros: $name overlaps [$other getName]"
+      }
+    }
+  }
+  puts "macros: [llength $macros] macros placed legally"
+}

@@ -5,6 +5,7 @@ module art_fetch
 ) (
   input  logic                           clk,
   input  logic                           reset,
+  input  logic                           test_mode,
   input  logic                           written_valid,
   input  logic [CTX_BITS-1:0]            written_id,
   output logic                           read_valid,
@@ -205,7 +206,16 @@ module art_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic beat_clk;
+
+  art_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat || reset),
+    .test_enable (test_mode),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     beat_data <= axi_rdata;
   end
 
@@ -254,12 +264,19 @@ module art_fetch
     end
   end
 
-  // line buffer
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < FETCH_ENTRIES; e++) begin
-      if (write_entry[e]) begin
-        entry_data[e] <= beat_data;
-      end
+  // line buffer, one clock gate per entry
+  for (genvar e = 0; e < FETCH_ENTRIES; e++) begin : g_entry
+    logic entry_clk;
+
+    art_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (write_entry[e] || reset),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data[e] <= beat_data;
     end
   end
 

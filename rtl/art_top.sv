@@ -308,6 +308,7 @@ module art_top
   art_fetch #(.LANES(LANES)) u_fetch (
     .clk             (clk),
     .reset           (reset),
+    .test_mode       (test_mode),
     .written_valid   (written_valid),
     .written_id      (written_id),
     .read_valid      (fetch_read_valid),

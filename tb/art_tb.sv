@@ -194,6 +194,7 @@ module art_tb;
   int           results = 0;
   logic [63:0]  result_cycle [$];
   logic [63:0]  last_latency = '0;
+  logic [63:0]  latency_peak = '0;
   logic [63:0]  last_progress = '0;
   logic         progress_exempt = 1'b0;
   int           faults_seen = 0;
@@ -210,6 +211,15 @@ module art_tb;
   logic         flushed = 1'b0;
 
   logic write_queue_visible = 1'b0;
+
+  // context numbers as the intake hands them out, lowest free first, kept while context_check is set
+  logic         context_check = 1'b0;
+  logic         ready_watch = 1'b0;
+  logic [63:0]  context_free = '1;
+  logic [5:0]   tag_context [256];
+  logic [28:0]  context_line [64];
+  logic [127:0] context_keys [4];
+  logic [28:0]  context_lines [4];
 
   // AXI4 read slave, reset with rst_n like the fabric's port
   axi_read_t   axi_reads [$];
@@ -484,13 +494,35 @@ module art_tb;
         fail($sformatf("tag %0d key %h: result status %0d value %h, expected%s", tag, tag_key[tag], result_status, result_value, outcome_text(tag)));
       if (result_status == STATUS_FAULT)
         faults_seen++;
+      if (context_check)
+        context_free[tag_context[tag]] = 1'b1;
       tag_busy[tag] = 1'b0;
       allowed[tag].delete();
       outstanding--;
       results++;
       result_cycle.push_back(cycle);
       last_latency = cycle - tag_cycle[tag];
+      if (last_latency > latency_peak)
+        latency_peak = last_latency;
       last_progress = cycle;
+    endfunction
+
+    static function automatic void take_context(input int tag);
+      int id;
+      id = -1;
+      for (int k = 63; k >= 0; k--)
+        if (context_free[k])
+          id = k;
+      if (id < 0) begin
+        fail("lookup accepted with every context number in use");
+        return;
+      end
+      context_free[id] = 1'b0;
+      tag_context[tag] = 6'(id);
+      context_line[id] = '0;
+      foreach (context_keys[i])
+        if (context_keys[i] == lookup_key)
+          context_line[id] = context_lines[i];
     endfunction
 
     static function automatic void accept_lookup();
@@ -504,8 +536,12 @@ module art_tb;
       tag_order[tag] = accepted;
       allowed[tag].delete();
       expect_lookup(tag);
+      if (context_check)
+        take_context(tag);
       outstanding++;
       accepted++;
+      if (outstanding > 64)
+        fail($sformatf("%0d lookups in flight", outstanding));
       last_progress = cycle;
     endfunction
 
@@ -1179,6 +1215,10 @@ module art_tb;
     if (checks_on && !core_reset_now && !core_reset_last && node_wr_ready !== 1'b1)
       bench::fail("node_wr_ready low out of reset");
 
+    // with no write-back waiting for the store, a free context number frees the skid register
+    if (checks_on && ready_watch && outstanding < 64 && lookup_ready !== 1'b1)
+      bench::fail($sformatf("lookup_ready low with %0d lookups in flight", outstanding));
+
     // a result stays until it is taken
     if (checks_on && result_hold_valid && !core_reset_now) begin
       if (result_valid !== 1'b1 || {result_tag, result_status, result_value} !== result_hold)
@@ -1278,6 +1318,8 @@ module art_tb;
         bench::fail($sformatf("read of line %h, which is not off-chip", line));
       if (axi_outstanding[axi_arid])
         bench::fail($sformatf("second read for arid %0d", axi_arid));
+      if (context_check && (context_free[axi_arid] || context_line[axi_arid] != line))
+        bench::fail($sformatf("read of line %h for context %0d, whose lookup reads %h", line, axi_arid, context_line[axi_arid]));
       axi_outstanding[axi_arid] = 1'b1;
       axi_reads.push_back('{id: axi_arid, line: line, due: cycle + 64'(axi_latency_min) + 64'(bench::random_below(axi_latency_max - axi_latency_min + 1))});
       reads_issued++;

@@ -231,6 +231,7 @@
         /*verilator unroll_disable*/
         set_root({KIND_NODE4, onchip_line(onchip_number(20, b))});
         first = results;
+        latency_peak = '0;
         for (int i = 0; i < span + 300; i++)
           offer(chain_keys[b][random_below(16)]);
         wait_results(first + 150 + span);
@@ -242,6 +243,12 @@
         if (bandwidth < 1000)
           fail($sformatf("bank %0d reads %0d lines per 1000 cycles", b, bandwidth));
         wait_idle("bank bandwidth");
+
+        // The bank serves the lanes in round robin, so no lookup waits longer than the bank takes to
+        // read the three lines of each of the 64 lookups in flight, with a factor of two for margin.
+        $display("bank %0d: longest lookup %0d cycles", b, latency_peak);
+        if (latency_peak > 64'(2 * 3 * 64))
+          fail($sformatf("bank %0d: a lookup took %0d cycles with every lane on the bank", b, latency_peak));
       end
       $display("FIGURE bank_latency_max %0d", worst_latency);
       $display("FIGURE bank_bandwidth_min_x1000 %0d", worst_bandwidth);
@@ -257,6 +264,119 @@
         offer(spread_keys[random_below(16)]);
       wait_idle("all lanes");
       check_counters("bank");
+    endtask
+
+    // pointers into no region from the pointer lines of every multi-line kind and from node4 slots
+    static logic [127:0] stray_keys [$];
+
+    static function automatic logic [31:0] stray_pointer(input int roll);
+      return {3'(KIND_LEAF + roll % 5), no_region_line()};
+    endfunction
+
+    static function automatic logic [31:0] build_stray_tree();
+      logic [7:0] bytes [16];
+      logic [7:0] inner [16];
+      logic [255:0] data;
+      logic [127:0] key;
+      logic [127:0] child_key;
+      logic [28:0] leaf;
+      logic [31:0] pointer;
+      int line;
+      stray_keys.delete();
+      key = random_key();
+      void'(distinct_bytes(16, bytes));
+
+      // node256 root in lines 0 to 32, with a node16 in 40 to 42 and a node48 in 50 to 64
+      put_line(onchip_line(0), header_line(0, 16, key, 0));
+      for (int k = 1; k < 33; k++)
+        put_line(onchip_line(k), '0);
+      for (int j = 0; j < 16; j++) begin
+        /*verilator unroll_disable*/
+        child_key = set_key_byte(key, 0, bytes[j]);
+        if (j == 0)
+          pointer = {KIND_NODE16, onchip_line(40)};
+        else if (j == 1)
+          pointer = {KIND_NODE48, onchip_line(50)};
+        else if (j == 2)
+          pointer = {KIND_NODE4, onchip_line(70)};
+        else if (j < 6) begin
+          leaf = onchip_line(80 + j);
+          put_line(leaf, leaf_line(child_key, random_value()));
+          pointer = {KIND_LEAF, leaf};
+        end
+        else
+          pointer = stray_pointer(j);
+        put_word(onchip_line(1) + 29'(bytes[j][7:3]), int'(bytes[j][2:0]), pointer);
+        if (j > 2)
+          stray_keys.push_back(child_key);
+      end
+
+      // node16: half its children in no region
+      void'(distinct_bytes(16, inner));
+      data = header_line(0, 16, key, 1);
+      data[127:80] = '0;
+      for (int j = 0; j < 16; j++)
+        data[8 * (16 + j) +: 8] = inner[j];
+      put_line(onchip_line(40), data);
+      put_line(onchip_line(41), '0);
+      put_line(onchip_line(42), '0);
+      for (int j = 0; j < 16; j++) begin
+        /*verilator unroll_disable*/
+        child_key = set_key_byte(set_key_byte(key, 0, bytes[0]), 1, inner[j]);
+        pointer = stray_pointer(j);
+        if (j % 2 == 1) begin
+          leaf = onchip_line(90 + j);
+          put_line(leaf, leaf_line(child_key, random_value()));
+          pointer = {KIND_LEAF, leaf};
+        end
+        put_word(onchip_line(41 + j / 8), j % 8, pointer);
+        stray_keys.push_back(child_key);
+      end
+
+      // node48: slot j for key byte inner[j]
+      put_line(onchip_line(50), header_line(0, 16, key, 1));
+      for (int k = 51; k < 65; k++)
+        put_line(onchip_line(k), '0);
+      for (int j = 0; j < 16; j++) begin
+        /*verilator unroll_disable*/
+        child_key = set_key_byte(set_key_byte(key, 0, bytes[1]), 1, inner[j]);
+        line = 51 + int'(inner[j][7:5]);
+        data = get_line(onchip_line(line));
+        data[8 * inner[j][4:0] +: 8] = 8'(3 * j + 1);
+        put_line(onchip_line(line), data);
+        pointer = stray_pointer(j + 1);
+        if (j % 3 == 0) begin
+          leaf = onchip_line(110 + j);
+          put_line(leaf, leaf_line(child_key, random_value()));
+          pointer = {KIND_LEAF, leaf};
+        end
+        put_word(onchip_line(59) + 29'((3 * j) / 8), (3 * j) % 8, pointer);
+        stray_keys.push_back(child_key);
+      end
+
+      // node4: every slot in no region
+      data = header_line(0, 4, key, 1);
+      data[127:80] = '0;
+      for (int j = 0; j < 4; j++) begin
+        /*verilator unroll_disable*/
+        data[8 * (10 + j) +: 8] = inner[j];
+        data[32 * (4 + j) +: 32] = stray_pointer(j + 2);
+        stray_keys.push_back(set_key_byte(set_key_byte(key, 0, bytes[2]), 1, inner[j]));
+      end
+      put_line(onchip_line(70), data);
+      return {KIND_NODE256, onchip_line(0)};
+    endfunction
+
+    static task automatic stray_round();
+      logic [31:0] root;
+      cfg_region = random_region();
+      clear_images();
+      root = build_stray_tree();
+      load_image();
+      configure(root, cfg_region, all_lanes);
+      for (int i = 0; i < 12 * stray_keys.size(); i++)
+        offer(stray_keys[i % stray_keys.size()]);
+      wait_idle("pointers into no region");
     endtask
 
     // random trees
@@ -283,6 +403,8 @@
         wait_idle("random");
         check_counters("random");
       end
+      stray_round();
+      check_counters("pointers into no region");
     endtask
 
     // AXI errors, backpressure, write-back pressure and stale beats
@@ -383,6 +505,75 @@
       offer_random(800);
       wait_idle("after core reset");
       check_counters("after core reset");
+      context_round();
+      check_counters("context numbers");
+    endtask
+
+    // context numbers: lowest free first, seen as axi_arid, and lookup_ready while one is free
+    static task automatic context_round();
+      region_t region;
+      logic [7:0] bytes [16];
+      logic [7:0] branch [4];
+      logic [31:0] pointer [4];
+      logic [127:0] key;
+      logic [28:0] leaf;
+      int first;
+      int reads;
+      region = random_region();
+      region.offchip_high = region.offchip_low + 29'd4095;
+      cfg_region = region;
+      clear_images();
+      key = random_key();
+      void'(distinct_bytes(4, bytes));
+      for (int j = 0; j < 4; j++) begin
+        /*verilator unroll_disable*/
+        branch[j] = bytes[j];
+        context_keys[j] = set_key_byte(key, 0, bytes[j]);
+        void'(allocate(1, j > 0, leaf));
+        put_line(leaf, leaf_line(context_keys[j], random_value()));
+        pointer[j] = {KIND_LEAF, leaf};
+        context_lines[j] = j > 0 ? leaf : 29'd0;
+      end
+      onchip_build[0] = make_node4(0, 4, key, 0, branch, pointer);
+      load_image();
+      configure({KIND_NODE4, onchip_line(0)}, region, all_lanes);
+
+      // every context in use: 0 to 31 and 40 to 63 wait for their lines, 32 to 39 for the result port
+      result_rate = 0;
+      lookup_rate = 100;
+      ar_ready_rate = 100;
+      r_block = 1'b1;
+      context_free = '1;
+      context_check = 1'b1;
+      reads = reads_issued;
+      for (int i = 0; i < 64; i++)
+        offer(context_keys[i >= 32 && i < 40 ? 0 : 1 + i % 3]);
+      while (lookup_queue.size() > 0 || lookup_valid || reads_issued < reads + 56)
+        @(negedge clk);
+      cycles(40);
+      if (lookup_ready !== 1'b0)
+        fail("lookup_ready high with 64 lookups in flight");
+
+      // only 32 to 39 become free, and the next lookups take them in order
+      first = results;
+      result_rate = 100;
+      wait_results(first + 8);
+      result_rate = 0;
+      cycles(10);
+      ready_watch = 1'b1;
+      for (int i = 0; i < 8; i++)
+        offer(context_keys[i < 4 ? 0 : 1 + i % 3]);
+      while (lookup_queue.size() > 0 || lookup_valid)
+        @(negedge clk);
+      ready_watch = 1'b0;
+      while (reads_issued < reads + 60)
+        @(negedge clk);
+      cycles(10);
+      context_check = 1'b0;
+      r_block = 1'b0;
+      result_rate = 100;
+      wait_idle("context numbers");
+      axi_defaults();
     endtask
 
     // node writes against lookups
