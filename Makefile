@@ -8,8 +8,8 @@ PLACE_CORES ?= $(NUM_CORES)
 SIGNOFF_JOBS ?= 4
 
 # outline, in um, from scripts/outline.py with the placed cell area
-DIE_WIDTH ?= 334.962
-DIE_HEIGHT ?= 223.29
+DIE_WIDTH ?= 336.150
+DIE_HEIGHT ?= 224.10
 
 BUILD := build/art_top
 LOGS := $(BUILD)/logs
@@ -114,7 +114,7 @@ ci-flow: place
 	$(MAKE) --no-print-directory -k -j 4 check-sdc check-floorplan check-grid early
 
 ci:
-	signoff run signoff/art_top.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/ci
+	signoff run signoff/art_top.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff/ci
 	$(MAKE) ci-flow
 
 clean:

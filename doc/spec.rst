@@ -512,8 +512,12 @@ every flip-flop behind a gate. The test enable of every gate is ``test_mode``.
      - Reset, or a valid line in the next cycle.
    * - Row and corner station data bits
      - Reset, or a valid line in the next cycle.
-   * - Fetch buffer
-     - Reset, or a write into the buffer.
+   * - Bank request row addresses and node-write data, one per bank
+     - Reset, or a request to this bank (row addresses), or a node write to it (write data).
+   * - Fetch read-data register
+     - Reset, or a beat taken on the AXI4 read channel.
+   * - Fetch buffer, one per entry
+     - Reset, or a write into that entry.
 
 The valid and lane-select registers of the return path are never gated. The ``ring_clk`` domain
 has no clock gates.

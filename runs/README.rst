@@ -1,0 +1,54 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the SS corner in functional mode, with
+the SDC's derates and uncertainty. Until the clock tree is built the clocks are ideal, and
+parasitics are the placer's estimates. Every timing figure rests on the abstract SRAM models, so
+it is an estimate. A dash means that the run did not reach the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 14 9 9 8 9 7 14
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - Trial synthesis and the lane count
+     - 27d8201
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 10,490 (3 lanes)
+   * - Trial placement, trial outline 318 x 212 um
+     - ed3ee76
+     - floorplan
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12,693 after the scan swap
+   * - Trial placement, outline 336.15 x 224.10 um
+     - |placed|
+     - placement
+     - |wns|
+     - |tns|
+     - -
+     - |overflow|
+     - -
+     - |area|
+
+Records
+-------
+
+* `Trial synthesis and the lane count <synthesis_lanes.rst>`_
+* `Trial placement <placement_trial.rst>`_
