@@ -85,14 +85,13 @@ $(BUILD)/3_groute.odb: $(BUILD)/3_place.odb flow/groute.tcl flow/stage.tcl scrip
 	$(STAGE_ENV) $(OPENROAD) -threads $(PLACE_CORES) flow/groute.tcl 2>&1 | tee $(LOGS)/3_groute.log
 	python3 scripts/congestion.py $@ 2>&1 | tee $(BUILD)/reports/3_groute_windows.txt
 
-# layout and congestion pictures, also kept with the run records
-picture: $(BUILD)/3_groute.png
+# layout picture, also kept with the run records
+picture: $(BUILD)/3_place.png
 
-$(BUILD)/3_groute.png: $(BUILD)/3_groute.odb flow/picture.tcl
-	$(STAGE_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl 2>&1 | tee $(LOGS)/3_picture.log
+$(BUILD)/3_place.png: $(BUILD)/3_place.odb scripts/layout_picture.py
+	python3 scripts/layout_picture.py $(BUILD)/3_place.odb $@ 2>&1 | tee $(LOGS)/3_picture.log
 	mkdir -p runs
-	cp $(BUILD)/3_place.png runs/art_top_place.png
-	cp $(BUILD)/3_groute.png runs/art_top_congestion.png
+	cp $@ runs/art_top_place.png
 
 # checks
 check-sdc: $(BUILD)/3_place.odb

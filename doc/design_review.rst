@@ -99,8 +99,9 @@ or the flow run that covers it.
      - The channels are placement keep-outs of about 13.5 um, counted as halo, with a bank
        pitch of about 47 um. The trial outline is 318 × 212 um, and the freeze outline is
        derived from the measured cell area.
-     - The run record Trial placement, for the fit of the outline, and the
-       utilization script, for the freeze outline.
+     - The run record Trial placement: the trial outline leaves 19,492 um² free, 65% full
+       before repair, so the outline of that run was derived by the outline script at
+       336.15 × 224.10 um, 52.1% after repair. The freeze outline comes from the same script.
    * - DR-9
      - With every station at the inner corner, about 2,700 wires (four merged return buses, the
        north row's return chain, node writes and requests) cross the overlap of the rows, against
@@ -109,8 +110,9 @@ or the flow run that covers it.
      - The lanes sit directly below the north row, which returns straight down into them. The
        rows merge at the corner station on the lanes' east edge, and node writes reach the north
        row from the west.
-     - The run record Trial placement, its congestion map and overflow at
-       the inner corner.
+     - The run record Trial placement: at the inner corner the mean usage is 76 to 89% of
+       capacity on M3 to M6 with 135 GCells over capacity on M2 to M7, against 18,501 overflow over the
+       whole die.
    * - DR-10
      - From one station per row, a request to bank 7 must cross about 200 um, be arbitrated and
        multiplexed, and pass the macros' hold buffers in one cycle, about 1,055 to 1,145 ps
@@ -119,8 +121,8 @@ or the flow run that covers it.
      - A request register at each bank's channel mouth takes the request straight from
        ``REQ``. Arbitration and the macro address start from there, and the bank latency stays
        6 cycles.
-     - The run record Trial placement, its timing of the request and
-       macro-address paths at SS, and ``+test=bank`` for the latency.
+     - The run record Trial placement: the macro-address paths keep +0.400 ns and the macro
+       enables +0.333 ns at SS. ``+test=bank`` measures 6 cycles in every bank.
    * - DR-11
      - The size estimate left out part of the return crossbar (5,120 flip-flops, 4,096 AND-OR and
        1,024 OR cells), part of each lane's context registers, and about three hold buffers on
@@ -128,14 +130,15 @@ or the flow run that covers it.
      - medium
      - The estimate is 52,500 instances at synthesis and about 65,000 placed, in about
        11,400 um². ``LANES`` is still set from the first synthesis.
-     - The run record Trial placement, its synthesized and placed cell
-       counts.
+     - The run records Trial synthesis and the lane count, and Trial placement: 73,316
+       instances at 3 lanes in the first synthesis, 71,398 in the placed netlist's synthesis and
+       75,467 placed cells in 13,204.5 um², before hold buffers.
    * - DR-12
      - At each channel mouth about 523 wires cross 11.5 um, and up to 1,380 hold buffers compete
        with them for M1 to M3.
      - medium
      - The channels are widened to about 13.5 um and hold no cells, and the hold buffers sit at
        the mouth beside the bank registers.
-     - The run record Trial placement, its congestion at the channel
-       mouths, and the clock-tree run, for the hold buffers per bank. The clock-tree run has
-       not yet been run.
+     - The run record Trial placement, for the congestion at the channel mouths (at most 33
+       GCells over capacity on M3 at a mouth), and the clock-tree run, for the hold buffers per
+       bank. The clock-tree run has not yet been run.

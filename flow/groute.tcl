@@ -13,7 +13,7 @@ foreach layer {M2 M3 M4 M5 M6 M7} {
 set reports $build/reports
 file mkdir $reports
 utl::teeStringBegin
-global_route -allow_congestion -congestion_iterations 30 -verbose \
+global_route -allow_congestion -congestion_iterations 3 -verbose \
   -congestion_report_file $reports/3_groute_congestion.rpt
 set routing [utl::teeStringEnd]
 

@@ -29,7 +29,7 @@ it is an estimate. A dash means that the run did not reach the stage that gives 
      - -
      - 10,490 (3 lanes)
    * - Trial placement, trial outline 318 x 212 um
-     - ed3ee76
+     - 4a35b64
      - floorplan
      - -
      - -
@@ -38,14 +38,14 @@ it is an estimate. A dash means that the run did not reach the stage that gives 
      - -
      - 12,693 after the scan swap
    * - Trial placement, outline 336.15 x 224.10 um
-     - |placed|
-     - placement
-     - |wns|
-     - |tns|
+     - 4a35b64
+     - global route
+     - +0.014
+     - 0.000
      - -
-     - |overflow|
+     - 18,501
      - -
-     - |area|
+     - 13,204.5
 
 Records
 -------
