@@ -3,6 +3,7 @@
   "files": [
     "rtl/art_pkg.sv",
     "rtl/art_reset_sync.sv",
+    "rtl/art_reset_copy.sv",
     "rtl/art_sync.sv",
     "rtl/art_clock_gate.sv",
     "rtl/art_sram_node.sv",
@@ -45,7 +46,8 @@
       "+test=core_reset +seed=6",
       "+test=ring_reset +seed=7",
       "+test=resets +seed=8",
-      "+test=cases +seed=9 +cases=onchip_mixed,offchip_mixed,faults,root_empty,root_invalid,root_outside,workload,bank0,bank7"
+      "+test=cases +seed=9 +cases=onchip_mixed,offchip_mixed,faults,root_empty,root_invalid,root_outside,workload,bank0,bank7",
+      "+test=review +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

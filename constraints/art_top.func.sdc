@@ -44,8 +44,8 @@ set_output_delay {*}$core_clock -min 0 $fabric_outputs
 
 # configuration ring
 set ring_clock [at_mean_arrival ring_clk]
-set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
-set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data* ring_out_ready}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data* ring_in_ready}]
 set_input_delay {*}$ring_clock -max 5000 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 5000 $ring_outputs

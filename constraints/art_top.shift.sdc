@@ -43,8 +43,8 @@ set_output_delay {*}$core_clock -min 0 $core_outputs
 # ring domain ports
 # Chain 15 holds the ring domain.
 set ring_clock [at_mean_arrival ring_clk]
-set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data* scan_in[15]}]
-set ring_outputs [get_ports {ring_out_valid ring_out_data* scan_out[15]}]
+set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data* ring_out_ready scan_in[15]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data* ring_in_ready scan_out[15]}]
 set_input_delay {*}$ring_clock -max 5000 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 5000 $ring_outputs

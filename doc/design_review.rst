@@ -6,7 +6,9 @@ Before design work began, the architecture was read against the statement of wor
 concrete cases through it, in ordinary operation, at its limits, on errors and on mode changes,
 and by recomputing its area, pin and timing budgets. Every finding below was shown with a failing
 case. The design carries each fix, and the last column names the testbench run (``+test=NAME``)
-or the flow run that covers it.
+or the flow run that covers it. Rows DR-13 onward come from a second reading of the architecture,
+made once the RTL existed. Each of them was worked through the RTL as well, and the row says
+whether the RTL already handled it.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +144,76 @@ or the flow run that covers it.
      - The run record Trial placement, for the congestion at the channel mouths (at most 33
        GCells over capacity on M3 at a mouth), and the clock-tree run, for the hold buffers per
        bank. The clock-tree run has not yet been run.
+   * - DR-13
+     - With 4 lanes, every lane full and every lookup on one bank, each lane asks for the bank in
+       every cycle, and a single round-robin pointer gives lane 0 the bank in cycles 0, 4, 8 and so
+       on. A losing context asks again 10 cycles later, so a context of lane 0 that asks in cycle 1
+       asks again in cycles 11, 21 and 31, at 3, 1 and 3 modulo 4, and never wins. Half of the
+       contexts stall while the traffic lasts (80% at 5 lanes). The bank still reads a line per
+       cycle, so only the latency shows it. At 3 lanes the loop length and the lane count share no
+       factor, and the RTL passed by chance.
+     - high
+     - Each bank keeps one round-robin pointer for each of the 10 turns of the loop, in a line of
+       10 registers, so the contexts that meet on a turn are served in rotation, and each wins
+       within ``LANES`` turns, node writes aside. The earlier RTL had one pointer, and at 4 lanes
+       a lookup took 5,376 cycles in ``+test=bank``.
+     - ``+test=review``, and ``+test=bank`` in a 4-lane build, whose longest lookup must stay
+       within 384 cycles.
+   * - DR-14
+     - Firmware replaces a node16 root by a node48. It writes the copy, then ``ROOT`` through the
+       ring, and the new value reaches the core tens of ``clk`` cycles later. Lookups accepted in
+       that gap still start at the old root, and if firmware reuses the old lines after waiting
+       only for lookups accepted before its ring write, such a lookup decodes the new contents as
+       a node16 and returns a wrong result.
+     - high
+     - Already in the RTL. Bit 0 of ``STATUS`` stays high until the core has taken the new copy.
+       Firmware reads ``STATUS`` until bit 0 is low, and reuses the old root's lines only after
+       every lookup accepted before that read returned has returned its result.
+     - ``+test=review``: lookups before, during and after the switch, then the old lines
+       overwritten.
+   * - DR-15
+     - Reads are outstanding and accepted contexts wait for dispatch when firmware clears every
+       lane enable. Dispatch stops in every lane, so no waiting context can go on, four returned
+       lines fill the fetch buffer, ``axi_rready`` falls and the remaining beats stay in the
+       fabric. Firmware that waits for its results before changing the region bounds waits for
+       ever.
+     - high
+     - ``lookup_ready`` falls at once, and the lane that was enabled last keeps taking
+       dispatches until every context number is free. Only then does it stop and report drained.
+       The earlier RTL stopped every lane.
+     - ``+test=review``, which clears every enable with reads outstanding and the fetch buffer
+       filling.
+   * - DR-16
+     - Several lanes send contexts off-chip in one cycle. If each context set its pending-read bit
+       on entering the write-back queue, the fetch unit could pick the last one before the store
+       holds it and read the old entry, issuing the read at the root pointer or a previous line.
+     - high
+     - Already in the RTL. The pending-read bit is set in the cycle after the context's own store
+       write, and the fetch unit reads the address from the store one cycle later at the
+       earliest.
+     - ``+test=review``, with every lane going off-chip in the same cycles. The bench checks the
+       line of every AXI4 read against its context.
+   * - DR-17
+     - The ring input had no ready. The upstream node sends the first byte of a write in the
+       first ``ring_clk`` cycle after ``ring_rst_n`` rises, while the ring logic is still in the
+       synchronizer's reset. The byte is lost, and the following bytes are read from the wrong
+       place in the frame, which can write a wrong register.
+     - high
+     - The ring links are valid and ready links, with ``ring_in_ready`` and ``ring_out_ready``.
+       ``ring_in_ready`` is a register, low while the ring domain is in reset and while the skid
+       register behind the output register is full, and a held-off byte keeps its place in the
+       frame. The earlier RTL had no ready.
+     - ``+test=review``: the first byte of a write offered in the first cycle after
+       ``ring_rst_n`` rises and held until taken, then read back.
+   * - DR-18
+     - Firmware writes a copied node line and ``node_wr_ready`` takes it, and a core reset takes
+       effect one cycle later, while the line is in the skid register or the row station. With
+       the valid bits of that path reset, the line is never written, and firmware, which relies
+       on a write accepted before a lookup being seen, then links the copy and sends lookups to
+       stale contents.
+     - high
+     - The node-write path from the skid register to the macro write has no reset. With
+       ``node_wr_ready`` low from the second cycle of the reset, it empties within three cycles,
+       and every accepted write is stored. The earlier RTL reset that path.
+     - ``+test=review``: writes in the last cycles before a core reset, then lookups that read
+       them.

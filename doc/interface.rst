@@ -109,7 +109,7 @@ Node write
      - out
      - 1
      - ``clk``
-     - High whenever the core is out of reset.
+     - High whenever the core is out of reset. See Resets for the cycles around a core reset.
    * - ``node_wr_addr``
      - in
      - 11
@@ -201,7 +201,13 @@ Configuration ring
      - in
      - 1
      - ``ring_clk``
-     - A ring byte is present.
+     - A ring byte is offered.
+   * - ``ring_in_ready``
+     - out
+     - 1
+     - ``ring_clk``
+     - The block takes the byte. A register output. Low while the ring domain is in reset and
+       while the block's skid register holds a byte.
    * - ``ring_in_data``
      - in
      - 8
@@ -211,12 +217,17 @@ Configuration ring
      - out
      - 1
      - ``ring_clk``
-     - ``ring_in_valid`` one cycle later. Low while the ring domain is in reset.
+     - A byte is offered to the next node. Low while the ring domain is in reset.
+   * - ``ring_out_ready``
+     - in
+     - 1
+     - ``ring_clk``
+     - The next node takes the byte.
    * - ``ring_out_data``
      - out
      - 8
      - ``ring_clk``
-     - ``ring_in_data`` one cycle later, with the data bytes of read frames replaced.
+     - The byte taken from ``ring_in_data``, with the data bytes of read frames replaced.
 
 Clocks and resets
 -----------------
@@ -299,6 +310,13 @@ takes place at a rising edge of ``clk`` at which valid and ready are both high.
 * ``result_ready`` may depend on ``result_valid``.
 * At most one result is offered per cycle.
 
+The ring links are valid and ready links on ``ring_clk``. A byte moves at a rising edge of
+``ring_clk`` at which valid and ready are both high. The sender holds its byte until it is taken,
+and the block holds ``ring_out_valid`` and ``ring_out_data`` unchanged until the next node takes
+them. ``ring_in_ready`` is a register output and does not depend on ``ring_out_ready`` or
+``ring_in_valid`` in the same cycle. With ``ring_out_ready`` high, every byte taken leaves on
+``ring_out_data`` exactly one ``ring_clk`` cycle after it was taken.
+
 Results
 =======
 
@@ -367,9 +385,8 @@ Configuration ring
 Frames
 ------
 
-The ring carries one byte per ``ring_clk`` cycle while ``ring_in_valid`` is high. Every byte is
-forwarded on ``ring_out_valid`` and ``ring_out_data`` exactly one ``ring_clk`` cycle after it
-arrives. A frame is five consecutive valid bytes.
+A frame is five consecutive transfers on the ring input. The block forwards every byte it takes,
+and with ``ring_out_ready`` high a byte leaves exactly one ``ring_clk`` cycle after it was taken.
 
 .. list-table::
    :header-rows: 1
@@ -391,18 +408,26 @@ arrives. A frame is five consecutive valid bytes.
      - effect
    * - 01
      - write
-     - The data is written into the register at the fifth byte. The frame is forwarded unchanged.
+     - The data is written into the register when the fifth byte is taken. The frame is
+       forwarded unchanged.
    * - 10
      - read
      - Bytes 1 to 4 are forwarded with the register's value in place of the data. The value is
-       taken in the cycle in which byte 0 arrives.
+       taken in the cycle in which byte 0 is taken.
    * - 00, 11
      - pass
      - Forwarded unchanged, with no effect.
 
-A cycle with ``ring_in_valid`` low ends any frame. A frame shorter than five bytes has no effect,
-although a short read frame still has its received data bytes replaced. A sixth consecutive valid
-byte starts a new frame.
+A cycle with ``ring_in_valid`` low ends any frame. A cycle with ``ring_in_valid`` high and
+``ring_in_ready`` low neither ends a frame nor advances it, so a sender that is held off keeps its
+place in the frame. A frame shorter than five bytes has no effect, although a short read frame
+still has its received data bytes replaced. A sixth consecutive transfer starts a new frame.
+
+A ring reset ends any frame. A byte offered while the ring domain is in reset is not taken. If it
+is the first byte of a frame, offered between frames, it is taken as the start of a frame in the
+first cycle after the reset. If the stream was in the middle of a frame when the reset came and
+stays valid without a gap, the rest of that frame is passed through untouched until the first
+cycle with ``ring_in_valid`` low.
 
 Registers
 ---------
@@ -458,7 +483,7 @@ Registers
      - ``LANES``
      - ro
      - 0
-     - Bit *l* is high while lane *l* is disabled and empty.
+     - Bit *l* is high while lane *l* takes no dispatches and is empty. See Lane enables below.
    * - 0x11
      - ``STALE_COUNT``
      - 16
@@ -523,8 +548,14 @@ Requests that meet
    * - Two node writes to one line
      - Writes take effect in the order in which they are accepted, so the later one stays.
    * - Two lanes on one bank in one cycle
-     - The bank serves one lane, in round robin among the lanes that ask. The others read again
-       on their next turn. Results are unchanged.
+     - The bank serves one lane, in round robin among the lanes that ask, with a separate
+       rotation for each of the 10 turns of the lane loop. The others read again on their next
+       turn. A context that keeps asking wins within ``LANES`` turns, not counting node writes.
+       Results are unchanged.
+   * - Several lanes sending contexts off-chip in one cycle
+     - The contexts wait in the write-back queue and are written into the context store one per
+       cycle. Each context's read is issued only after its own entry is in the store, so every
+       AXI4 read carries that context's own line address.
    * - Several lanes with results in one cycle
      - Each lane has a result queue of two entries, and the queues merge onto the result port
        one result per cycle in round robin. The order of results is free.
@@ -544,6 +575,11 @@ Requests that meet
    * - Clearing a lane's enable while it holds lookups
      - The lane finishes them, and every one returns its result. ``LANE_DRAINED`` then shows the
        lane drained.
+   * - Clearing every lane enable while lookups are in flight
+     - ``lookup_ready`` falls at once, and every accepted lookup still finishes and returns its
+       result, as given in Lane enables below.
+   * - A core reset just after a node write was accepted
+     - The write is written into the node store, as given in Resets below.
 
 Node writes and lookups
 =======================
@@ -564,6 +600,21 @@ steps.
 
 A lookup then sees the old node or the new one, never a mix. The same waiting rule applies to any
 line that a write unlinks from the tree.
+
+Lane enables
+============
+
+``LANE_ENABLE`` selects the lanes that take new dispatches. Clearing a lane's bit stops dispatch
+into it, and the lane finishes the contexts it holds. ``lookup_ready`` is low while no lane is
+enabled, from the ``clk`` cycle in which the core's copy of ``LANE_ENABLE`` becomes zero.
+
+When the last enable is cleared while lookups are in flight, the lane that was enabled last (the
+lowest-numbered one, if several were cleared in one write) goes on taking dispatches until every
+accepted lookup has returned its result and the result has been taken. Lookups waiting for an
+off-chip line, and new lookups not yet dispatched, therefore finish, and ``axi_rready`` keeps
+taking beats. That lane then stops and reports drained, so ``LANE_DRAINED`` reads all ones only
+after every result has been taken. Firmware that clears every enable waits for its results, or
+for ``LANE_DRAINED`` all ones, before it changes the region bounds.
 
 Resets
 ======
@@ -595,16 +646,30 @@ while the logic behind it is in reset.
      - Low.
    * - ``ring_out_valid``
      - ring
-     - Low. ``ring_in_valid`` is ignored.
+     - Low.
+   * - ``ring_in_ready``
+     - ring
+     - Low. No byte is taken.
 
-The reset synchronizer takes two ``clk`` cycles to assert the core reset. In those cycles the
-ports still follow their normal rules, and a transfer taken then is dropped with the rest of the
-core's state. The fabric's port, reset by the same ``rst_n``, ignores ``axi_arvalid`` in that time.
-The minimum length of each reset is given in the specification, section Minimum reset lengths.
+The core reset reaches the ports three ``clk`` cycles after ``rst_n`` is first sampled low, two
+for the synchronizer and one for the units' copies of the reset. In those cycles the ports still
+follow their normal rules. A lookup or result transfer taken then is dropped with the rest of the
+core's state. A node write taken then, or at any earlier edge, is written into the node store,
+because the node-write path has no reset and empties within three cycles, and a lookup accepted
+after the reset sees it. The fabric's port, reset by the same ``rst_n``, ignores ``axi_arvalid``
+in that time. When the reset ends, the ports leave reset one cycle after the domain, so
+``node_wr_ready`` rises in the second ``clk`` cycle after the reset ends. The minimum length of
+each reset is given in the specification, section Minimum reset lengths.
+
+``ring_in_ready`` is low while the ring domain is in reset, including the two ``ring_clk`` cycles
+of its synchronizer after ``ring_rst_n`` rises, and rises one cycle after the reset ends. A
+sender that offers a byte in reset holds it, and the block takes it in the first cycle with
+``ring_in_ready`` high.
 
 After a core reset, firmware has nothing to do. The core fetches its configuration from the ring
 again, and ``lookup_ready`` stays low until the copy has arrived. ``node_wr_ready`` is high from
-the end of the reset, and the node store keeps the tree written before the reset. Lookups that
+the end of the reset, and the node store keeps the tree written before the reset, together with
+every node write accepted before the reset. Lookups that
 were in flight return no result, and the host issues them again if it needs them.
 
 After a ring reset alone, the core keeps its configuration, and lookups go on. Because the first

@@ -55,7 +55,8 @@ Units
      - The ring shift stage, the ring registers, and the crossings to and from ``clk``.
    * - wrappers
      - ``art_sram_node``, ``art_sram_ctx``, ``art_clock_gate``, ``art_sync`` (two-flop
-       synchronizer) and ``art_reset_sync``.
+       synchronizer), ``art_reset_sync`` and ``art_reset_copy`` (one unit's register copy of the
+       core reset).
 
 Lookups
 =======
@@ -337,9 +338,12 @@ Context lifecycle
    on the next turn.
 5. *Off-chip write-back.* A context whose next line is off-chip leaves its lane at ``NXT`` into
    the write-back queue, which holds one entry per lane. When the queue is full the context stays
-   in the lane with pass OFFCHIP and tries again one turn later. The store write sets the
-   context's bit in the fetch unit's pending-read vector.
-6. *Fetch.* The fetch unit reads the context's line address from the store and issues the read
+   in the lane with pass OFFCHIP and tries again one turn later. The queue drains into the store
+   one entry per cycle, so an entry can wait up to ``LANES`` − 1 cycles for the write port. The
+   context's bit in the fetch unit's pending-read vector is set in the cycle after its entry is
+   written into the store, never when it enters the queue.
+6. *Fetch.* The fetch unit picks a context whose pending-read bit is set, at the earliest in
+   the cycle after the bit is set, reads its line address from the store and issues the read
    with ``axi_arid`` equal to the context number. The returned beat goes into a free entry of the
    4-line fetch buffer, and the context number and entry enter the scheduler's queue of returned
    contexts.
@@ -397,8 +401,8 @@ The table counts clock edges from the edge that loads ``REQ``. Edge 10 loads ``R
      - The request wires from ``REQ``, up to about 200 um long.
    * - 2
      - Macro inputs, at the macro clock edge
-     - Arbitration (node write first, then round robin over the lanes), macro address and
-       enable, and the macros' hold buffers.
+     - Arbitration (node write first, then round robin over the lanes for this turn of the
+       loop), macro address and enable, and the macros' hold buffers.
    * - 3
      - Bank output register, with a valid bit and a one-hot lane select
      - Macro access, and the steering to the lane's bus.
@@ -443,6 +447,19 @@ The return merges are AND-OR trees. Each merge ANDs the data with the valid and 
 of its source, and those bits are never clock-gated, so an idle register drives zeros into the
 merge whatever its gated data bits hold.
 
+Bank arbitration
+----------------
+
+A node write always wins its bank. Among the lanes, each bank keeps a separate round-robin pointer
+for each of the 10 turns of the loop (the cycle number modulo 10). A read that loses asks again
+exactly 10 cycles later, so with a single pointer the winners could fall into a pattern locked to
+the loop, and a context could lose on every turn while others win. With one pointer per turn, the
+contexts that meet on a bank in one turn are the ones that meet there on the next, and the bank
+serves them in rotation. A context that keeps asking for a bank therefore wins it within
+``LANES`` turns of its loop, not counting turns taken by node writes, and every accepted lookup
+ends in bounded time while the bank still reads one line per cycle. The pointers pass through a
+line of 10 registers in each bank, so the pointer set in one cycle is used again 10 cycles later.
+
 Latency of an idle engine
 -------------------------
 
@@ -472,6 +489,12 @@ wins its bank's arbitration over every lane, and a read that loses to it is issu
 next turn. ``node_wr_ready`` is high whenever the core is out of reset, so one write is accepted
 per cycle.
 
+The node-write path, from the skid register to the macro write, has no reset. A write accepted
+before a core reset takes effect, including in the cycles in which the reset is already on its
+way, is written into its bank at edge *t* + 3 as usual. ``node_wr_ready`` is low from the second
+cycle of a core reset, so the path is empty three cycles later, well within the minimum reset
+length.
+
 Writes take effect in the order in which they are accepted, each at one edge across the whole
 line. A lookup accepted at or after the edge that accepts a node write sees that write, because
 its first read reaches the macros no earlier than edge *t* + 3, where the write wins. A lookup
@@ -490,14 +513,24 @@ that lane and nothing else. The lane finishes every context it holds, including 
 the banks, and its clock gate closes once it is disabled and holds no valid slot. The lane's
 drained bit, readable in ``LANE_DRAINED``, is high while the lane is disabled, holds no valid slot
 and has nothing staged for it. Setting the enable again resumes dispatch into the lane.
-``lookup_ready`` is low while no lane is enabled.
+
+``lookup_ready`` falls in the cycle in which the core's copy of ``LANE_ENABLE`` becomes zero, and
+stays low while no lane is enabled. Lookups already accepted still finish. When the last enable
+is cleared while any context is in use, the lane that was enabled last keeps taking dispatches
+until every context number is free again, that is, until every accepted lookup has had its result
+taken at the result port. If several lanes are cleared together, the lowest-numbered of them is
+kept. The waiting contexts, new and returned, therefore go on through that lane, returned lines
+leave the fetch buffer, and ``axi_rready`` keeps taking beats. Only then does the kept lane stop
+taking dispatches and report drained, so ``LANE_DRAINED`` reads all ones once every result has
+been taken. The enables that the lanes and the dispatch use are registered one ``clk`` cycle
+after the core's copy.
 
 Clock gating
 ============
 
 Every gate is an ``art_clock_gate``, the kit's latch-based integrated clock gate. Its enable is
 latched while the clock is low, so a gate opens at the rising edge after its enable rises. Every
-functional enable is ORed with its domain's synchronized reset, so a synchronous reset reaches
+functional enable is ORed with its unit's copy of the reset, so a synchronous reset reaches
 every flip-flop behind a gate. The test enable of every gate is ``test_mode``.
 
 .. list-table::
@@ -525,11 +558,19 @@ has no clock gates.
 Configuration ring
 ==================
 
-The ring is a daisy chain of 8-bit bytes on ``ring_clk``. The block forwards every byte from
-``ring_in_data`` to ``ring_out_data`` one ``ring_clk`` cycle later and acts on the frames that
-address it. The frame format and the ring registers are given in the interface specification,
-section Configuration ring. The ring registers live in the ``ring_clk`` domain, and the core
-works on copies of them.
+The ring is a daisy chain of 8-bit bytes on ``ring_clk``, with a valid and ready handshake on each
+link. The block takes a byte at each edge at which ``ring_in_valid`` and ``ring_in_ready`` are
+both high, and acts on the frames that address it. It forwards every byte it takes through an
+output register and a skid register of one byte each. With ``ring_out_ready`` high, a byte leaves
+on ``ring_out_data`` one ``ring_clk`` cycle after it was taken. When the downstream node holds
+``ring_out_ready`` low, the output register holds its byte, the next byte goes into the skid
+register, and ``ring_in_ready`` falls until the skid register empties. ``ring_in_ready`` is a
+register, so it never depends on ``ring_out_ready`` in the same cycle. It is low while the ring
+domain is in reset and rises one cycle after the ring logic leaves reset, because its register
+samples the synchronized reset. A byte offered in reset is held by the sender and taken in the
+first cycle with ``ring_in_ready`` high. The frame format and the ring registers are given in the interface
+specification, section Configuration ring. The ring registers live in the ``ring_clk`` domain,
+and the core works on copies of them.
 
 Crossings
 ---------
@@ -599,11 +640,39 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain. Both are active
 low and asynchronous at the pins. Each passes through its own ``art_reset_sync``, two flip-flops
-on its domain's clock, so its reset is asserted and released synchronously. Every flip-flop has a
-synchronous active-high reset from its domain's synchronizer, because no ASAP7 scan flip-flop has
-an asynchronous reset. A domain is in reset from the second rising edge of its clock at which its
-reset pin is sampled low until the second rising edge at which it is sampled high. In test mode
-the synchronizers are bypassed and the reset follows the pin.
+on its domain's clock, so its reset is asserted and released synchronously. Flip-flops have
+synchronous active-high resets, because no ASAP7 scan flip-flop has an asynchronous reset. A domain
+is in reset from the second rising edge of its clock at which its reset pin is sampled low until
+the second rising edge at which it is sampled high.
+
+The ``ring_clk`` domain is small and takes its reset straight from its synchronizer. In the
+``clk`` domain the synchronized reset drives only a register copy in each unit, bank and lane
+(``art_reset_copy``), placed by that unit's flip-flops, and the unit is reset from its copy. No
+reset net therefore reaches from the synchronizer to thousands of flip-flops in one cycle. Every
+unit is reset, and leaves reset, one ``clk`` cycle after the domain. The ports that the units
+drive are gated with the copy directly, so they are quiet from the second cycle of the domain's
+reset, and ``node_wr_ready`` rises in the second cycle after it. The node-write path has no reset,
+as given in the section Node writes. In test mode the synchronizers and the copies are bypassed
+and the reset follows the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - copy
+     - units
+     - flip-flops it resets
+   * - one per unit
+     - ``art_intake``, ``art_ctx_store``, ``art_scheduler``, ``art_node_write``, ``art_fetch``,
+       ``art_ret_xbar``, ``art_results``, and the ``clk`` side of ``art_ring``
+     - The unit's valid bits, pointers and counters, and the enables of its clock gates.
+   * - one per bank
+     - ``art_bank``, 8 copies
+     - Request valid bits, arbitration pointers, read and output valid bits, and the gate
+       enables.
+   * - one per lane
+     - ``art_lane``, ``LANES`` copies
+     - Slot valid bits, the operand valid bit, and the lane's gate enable.
 
 ``rst_n`` is also the reset of the AXI4 read port, and the fabric's port resets with it. No port
 accepts a transfer while the logic behind it is in reset. The value of each port in reset is
@@ -619,11 +688,12 @@ Core reset alone
   cannot be taken for the line of a new lookup that reuses its context number.
 * The core's copies of the configuration return to their reset values, ``config_valid`` falls,
   and the counters clear.
-* The node store keeps its contents, so the tree written before the reset is walked after it. A
-  node write accepted before the reset is either written whole or not at all.
+* The node store keeps its contents, so the tree written before the reset is walked after it.
+  Every node write accepted at the port before ``node_wr_ready`` falls is written whole, and a
+  lookup accepted after the reset sees it.
 * The core raises its resend request from the start of the reset and holds it until a copy
   arrives. The ring loads its held copy from its registers when that transfer starts and sends
-  every held register. The core takes the copy at the earliest in the third ``clk`` cycle after
+  every held register. The core takes the copy at the earliest in the fourth ``clk`` cycle after
   the reset ends, ``config_valid`` rises, and only then can ``lookup_ready`` rise. Firmware has
   nothing to do.
 * The ring domain is not disturbed. It keeps forwarding frames, and its counter registers keep
@@ -633,7 +703,10 @@ Ring reset alone
 ~~~~~~~~~~~~~~~~
 
 * The ring registers return to their reset values, frames passing through are lost, and
-  ``ring_out_valid`` is low.
+  ``ring_out_valid`` and ``ring_in_ready`` are low. A frame that was open when the reset came,
+  and whose bytes are still offered without a gap, is passed through untouched after the reset
+  until the first cycle without a byte. A byte first offered in reset between frames is held off
+  and starts a frame when the reset ends.
 * The core keeps its copies and goes on walking with them. No transfer starts by itself after a
   ring reset.
 * The next write, or a resend request from the core, starts a transfer of every writable
@@ -688,9 +761,10 @@ Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` must be low for at least 64 ``clk`` cycles, and ``ring_rst_n`` for at least 8
-``ring_clk`` cycles. Each length covers the domain's reset synchronizer, its clock gates'
-latches, its deepest pipeline and the handshakes with the other domain, so that every crossing is
-idle when the reset ends and neither side sees an acknowledge left from before it.
+``ring_clk`` cycles. Each length covers the domain's reset synchronizer, the unit copies of the
+core reset, its clock gates' latches, its deepest pipeline and the handshakes with the other
+domain, so that every crossing is idle when the reset ends and neither side sees an acknowledge
+left from before it.
 
 .. list-table::
    :header-rows: 1
@@ -702,25 +776,34 @@ idle when the reset ends and neither side sees an acknowledge left from before i
    * - Reset synchronizer asserts the reset
      - 2 ``clk`` cycles
      - 2 ``ring_clk`` cycles
+   * - Unit copies of the reset
+     - 1 ``clk`` cycle
+     - none, no copies
    * - Clock gate latches open
      - 1 ``clk`` cycle
      - none, no gates
-   * - Every flip-flop clears, the 10-slot lane loop and the 6-stage return path included
+   * - Every flip-flop with a reset clears, the 10-slot lane loop and the 6-stage return path
+       included
      - 1 ``clk`` cycle
      - 1 ``ring_clk`` cycle
+   * - The node-write path, which has no reset, writes its last accepted line
+     - 3 ``clk`` cycles, in parallel with the steps below
+     - none
    * - The other side sees the request fall and drops its acknowledge
      - 4 ``ring_clk`` cycles, 36 ``clk`` cycles
      - 4 ``clk`` cycles, within 1 ``ring_clk`` cycle
    * - Total
-     - 40 ``clk`` cycles
+     - 41 ``clk`` cycles
      - 4 ``ring_clk`` cycles
    * - Minimum length, with margin
      - 64 ``clk`` cycles (71.1 ns)
      - 8 ``ring_clk`` cycles (80 ns)
 
-The pipeline needs a single edge because every flip-flop has a reset and every gate is open, so
-the lane loop and the return path are cleared together rather than flushed. The macros' outputs
-are not reset, but every register that carries them is qualified by a valid bit that is.
+The pipeline needs a single edge after the copies because every flip-flop in it has a reset and
+every gate is open, so the lane loop and the return path are cleared together rather than
+flushed. The macros' outputs are not reset, but every register that carries them is qualified by
+a valid bit that is. The node-write path is the one exception. It drains instead, because
+``node_wr_ready`` is low from the second cycle of the reset.
 
 Scan and test
 =============

@@ -242,7 +242,7 @@ place_edge_pins $south_names south $south_start $south_step
 
 # north edge: the ring at the east end beside the notch, test and scan west of it
 set north_step [expr {8 * $track_pitch}]
-set ring_names [port_names {ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_valid ring_out_data*}]
+set ring_names [port_names {ring_clk ring_rst_n ring_in_valid ring_in_ready ring_in_data* ring_out_valid ring_out_ready ring_out_data*}]
 set ring_start [track [expr {$notch_x - $margin - [llength $ring_names] * $north_step}]]
 place_edge_pins $ring_names north $ring_start $north_step
 set test_names [port_names {test_mode scan_en scan_in* scan_out*}]

@@ -30,11 +30,15 @@ module art_bank
   always_ff @(posedge clk) begin
     if (reset) begin
       lane_valid <= '0;
-      write_request <= 1'b0;
     end else begin
       lane_valid <= request_valid;
-      write_request <= write_valid;
     end
+  end
+
+  // A node write accepted before a core reset is still written, so its path has no reset. It
+  // drains within the reset, because node_wr_ready is low from the second cycle of reset.
+  always_ff @(posedge clk) begin
+    write_request <= write_valid;
   end
 
   // Rows and write data are used only under their valid bits. Their gates also keep synthesis
@@ -66,15 +70,23 @@ module art_bank
     write_line <= write_data;
   end
 
-  // round-robin over lanes, starting above the last lane served
-  logic [LANES-1:0] after_last;
+  // round-robin over lanes, one pointer for each turn of the 10-cycle lane loop
+  // A context that loses asks again exactly 10 cycles later, so with one shared pointer the lanes
+  // could win in a pattern locked to the loop and starve some contexts. The pointer set in a cycle
+  // is used again 10 cycles later, so the same contexts meet on every turn and each one wins within
+  // LANES turns. The pointers run through a line of 10 registers rather than being indexed.
+  localparam int TURN = 10;
+
+  logic [TURN-1:0][LANES-1:0] after_last;
+  logic [LANES-1:0] after_now;
   logic [LANES-1:0] after_grant;
   logic [LANES-1:0] waiting;
   logic [LANES-1:0] candidates;
   logic [LANES-1:0] lane_grant;
   logic             taken;
 
-  assign waiting = lane_valid & after_last;
+  assign after_now = after_last[TURN-1];
+  assign waiting = lane_valid & after_now;
   assign candidates = |waiting ? waiting : lane_valid;
 
   always_comb begin
@@ -93,12 +105,14 @@ module art_bank
     end
   end
 
-  // a node write wins and leaves the lane order as it was
+  // a node write wins and leaves the lane order of its turn as it was
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       after_last <= '0;
-    else if (!write_request && |lane_valid)
-      after_last <= after_grant;
+    end else begin
+      after_last[TURN-1:1] <= after_last[TURN-2:0];
+      after_last[0] <= (!write_request && |lane_valid) ? after_grant : after_now;
+    end
   end
 
   // macro address and enable

@@ -115,8 +115,13 @@ module art_fetch
   logic                    address_taken;
   logic                    address_open;
   logic [1:0]              address_count;
+  logic                    address_valid;
 
-  assign address_count = 2'(axi_arvalid) + 2'(spare_valid) + 2'(context_arriving);
+  // The port follows the unit's reset copy at once, so that it is quiet from the second cycle of
+  // a core reset, when the registers behind it have not cleared yet.
+  assign axi_arvalid = address_valid && !reset;
+
+  assign address_count = 2'(address_valid) + 2'(spare_valid) + 2'(context_arriving);
   assign read_valid = select_valid && address_count < 2'd2;
   assign read_id = select_id;
   assign arriving_address = {region.axi_high, read_context.line, 5'b00000};
@@ -137,10 +142,10 @@ module art_fetch
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      axi_arvalid <= 1'b0;
+      address_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else if (address_open) begin
-      axi_arvalid <= spare_valid || context_arriving;
+      address_valid <= spare_valid || context_arriving;
       spare_valid <= spare_valid && context_arriving;
     end else begin
       spare_valid <= spare_valid || context_arriving;
@@ -192,6 +197,9 @@ module art_fetch
   logic [FETCH_ENTRIES-1:0]                entry_error;
   logic [FETCH_ENTRIES-1:0][CTX_BITS-1:0]  entry_id;
 
+  logic read_open;
+
+  assign axi_rready = read_open && !reset;
   assign beat = axi_rvalid && axi_rready;
 
   always_ff @(posedge clk) begin
@@ -256,11 +264,11 @@ module art_fetch
     if (reset) begin
       outstanding <= '0;
       full <= '0;
-      axi_rready <= 1'b0;
+      read_open <= 1'b0;
     end else begin
       outstanding <= (outstanding | outstanding_set) & ~outstanding_clear;
       full <= full_next;
-      axi_rready <= free_count > (BUF_BITS+1)'(beat);
+      read_open <= free_count > (BUF_BITS+1)'(beat);
     end
   end
 

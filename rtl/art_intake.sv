@@ -13,6 +13,7 @@ module art_intake
   input  region_t             config_region,
   input  logic                config_valid,
   input  logic [LANES-1:0]    config_lane_enable,
+  output logic [LANES-1:0]    dispatch_enable,
   input  logic                release_valid,
   input  logic [CTX_BITS-1:0] release_id,
   output logic                write_valid,
@@ -92,7 +93,8 @@ module art_intake
   logic    skid_valid;
   logic    skid_valid_next;
 
-  assign lookup_ready = ready_q && !reset;
+  // lookup_ready falls in the cycle in which the last lane enable is cleared
+  assign lookup_ready = ready_q && |config_lane_enable && !reset;
   assign accept = lookup_valid && lookup_ready;
   assign pop = head_valid && write_grant;
 
@@ -169,6 +171,37 @@ module art_intake
       ready_q <= 1'b0;
     end else begin
       ready_q <= config_valid && |config_lane_enable && !skid_valid_next && free_next;
+    end
+  end
+
+  // lane enables for dispatch
+  // When every enable is cleared while lookups are in flight, the lane that was enabled last (the
+  // lowest, if several were cleared together) keeps taking dispatches until every context is free
+  // again, so that accepted lookups finish and returned lines leave the fetch buffer.
+  logic [LANES-1:0] last_enabled;
+  logic [LANES-1:0] lowest_enabled;
+  logic             in_flight;
+
+  always_comb begin
+    lowest_enabled = '0;
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (config_lane_enable[l]) begin
+        lowest_enabled = LANES'(1) << l;
+      end
+    end
+  end
+
+  assign in_flight = !(&free);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_enabled <= LANES'(1);
+      dispatch_enable <= '1;
+    end else begin
+      if (|config_lane_enable) begin
+        last_enabled <= lowest_enabled;
+      end
+      dispatch_enable <= (|config_lane_enable) ? config_lane_enable : last_enabled & {LANES{in_flight}};
     end
   end
 

@@ -13,23 +13,17 @@ module art_node_write
 );
 
   // a node write wins its bank's arbitration, so the port never stalls
-  always_ff @(posedge clk) begin
-    if (reset)
-      node_wr_ready <= 1'b0;
-    else
-      node_wr_ready <= 1'b1;
-  end
+  assign node_wr_ready = !reset;
 
   // skid register
+  // The write path has no reset, so that a write accepted before a core reset is still written
+  // into its bank. With node_wr_ready low the path empties within three cycles of the reset.
   logic                   skid_valid;
   logic [ONCHIP_BITS-1:0] skid_addr;
   logic [255:0]           skid_data;
 
   always_ff @(posedge clk) begin
-    if (reset)
-      skid_valid <= 1'b0;
-    else
-      skid_valid <= node_wr_valid && node_wr_ready;
+    skid_valid <= node_wr_valid && node_wr_ready;
   end
 
   always_ff @(posedge clk) begin
@@ -41,12 +35,8 @@ module art_node_write
   logic [1:0] row_hit;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      write_valid <= '0;
-    end else begin
-      for (int b = 0; b < BANKS; b++) begin
-        write_valid[b] <= skid_valid && skid_addr[2:0] == 3'(b);
-      end
+    for (int b = 0; b < BANKS; b++) begin
+      write_valid[b] <= skid_valid && skid_addr[2:0] == 3'(b);
     end
   end
 

@@ -8,8 +8,10 @@ module art_ring
   input  logic                  clk,
   input  logic                  core_reset,
   input  logic                  ring_in_valid,
+  output logic                  ring_in_ready,
   input  logic [7:0]            ring_in_data,
   output logic                  ring_out_valid,
+  input  logic                  ring_out_ready,
   output logic [7:0]            ring_out_data,
   output pointer_t              config_root,
   output region_t               config_region,
@@ -43,9 +45,12 @@ module art_ring
   localparam logic [2:0] BYTE_SKIP = 3'd5;
 
   // frame position
-  // A ring reset that ends in the middle of a frame must not take the rest of that frame as a new
-  // one, so while ring_in_valid is high in reset the position is parked at BYTE_SKIP, which passes
-  // bytes through untouched until the first cycle without a byte.
+  // A frame moves one byte at each transfer (valid and ready high). A cycle without a byte ends it,
+  // and a byte held off by a low ready leaves it where it is. A ring reset that comes in the middle
+  // of a frame must not take the rest of that frame as a new one, so if the byte stream is still
+  // going in reset, the position is parked at BYTE_SKIP, which passes bytes through untouched until
+  // the first cycle without a byte. A byte first offered in reset, between frames, starts a frame.
+  logic        take;
   logic [2:0]  position;
   logic [1:0]  frame_op;
   logic [5:0]  frame_address;
@@ -57,17 +62,20 @@ module art_ring
   logic        write_now;
   logic [31:0] write_value;
   logic [31:0] read_value;
+  logic [7:0]  forward_data;
 
-  assign frame_start = ring_in_valid && position == 3'd0;
-  assign frame_body = ring_in_valid && position != 3'd0 && position != BYTE_SKIP;
-  assign frame_last = ring_in_valid && position == 3'd4;
+  assign take = ring_in_valid && ring_in_ready;
+  assign frame_start = take && position == 3'd0;
+  assign frame_body = take && position != 3'd0 && position != BYTE_SKIP;
+  assign frame_last = take && position == 3'd4;
   assign frame_read = frame_body && frame_op == OP_READ;
   assign write_now = frame_last && frame_op == OP_WRITE;
   assign write_value = {ring_in_data, frame_data[31:8]};
+  assign forward_data = frame_read ? frame_data[7:0] : ring_in_data;
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
-      position <= ring_in_valid ? BYTE_SKIP : 3'd0;
+      position <= (ring_in_valid && position != 3'd0) ? BYTE_SKIP : 3'd0;
       frame_op <= 2'b00;
       frame_address <= '0;
     end else begin
@@ -75,7 +83,7 @@ module art_ring
         position <= 3'd0;
       end else if (frame_last) begin
         position <= 3'd0;
-      end else if (position != BYTE_SKIP) begin
+      end else if (take && position != BYTE_SKIP) begin
         position <= position + 3'd1;
       end
       if (frame_start) begin
@@ -96,16 +104,54 @@ module art_ring
     end
   end
 
-  // ring stage
+  // ring stage: output register and a skid register behind it
+  // ring_in_ready comes from a register, so it never waits on ring_out_ready in the same cycle. It falls
+  // when the skid register fills and rises again when the output register passes the skid byte on.
+  logic       skid_valid;
+  logic [7:0] skid_data;
+  logic       out_open;
+  logic       out_taken;
+  logic       skid_valid_next;
+
+  assign out_taken = ring_out_valid && ring_out_ready;
+  assign out_open = !ring_out_valid || ring_out_ready;
+  assign skid_valid_next = skid_valid ? !out_taken : take && !out_open;
+
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       ring_out_valid <= 1'b0;
       ring_out_data <= '0;
+      skid_valid <= 1'b0;
     end else begin
-      ring_out_valid <= ring_in_valid;
-      ring_out_data <= frame_read ? frame_data[7:0] : ring_in_data;
+      if (skid_valid) begin
+        if (out_taken) begin
+          ring_out_data <= skid_data;
+        end
+      end else if (take && out_open) begin
+        ring_out_valid <= 1'b1;
+        ring_out_data <= forward_data;
+      end else if (out_taken) begin
+        ring_out_valid <= 1'b0;
+      end
+      skid_valid <= skid_valid_next;
     end
   end
+
+  always_ff @(posedge ring_clk) begin
+    if (!skid_valid) begin
+      skid_data <= forward_data;
+    end
+  end
+
+  // The ready falls with the synchronized reset and rises one cycle after the ring logic leaves
+  // it. It is not taken from the synchronizer's first stage, which may feed nothing but the second.
+  logic in_open;
+
+  always_ff @(posedge ring_clk) begin
+    in_open <= !ring_reset && !skid_valid_next;
+  end
+
+  assign ring_in_ready = in_open && !ring_reset;
 
   // configuration registers
   pointer_t         root;

@@ -36,8 +36,10 @@ module art_top
   input  logic         ring_clk,
   input  logic         ring_rst_n,
   input  logic         ring_in_valid,
+  output logic         ring_in_ready,
   input  logic [7:0]   ring_in_data,
   output logic         ring_out_valid,
+  input  logic         ring_out_ready,
   output logic [7:0]   ring_out_data,
 
   input  logic         scan_en,
@@ -50,21 +52,88 @@ module art_top
   assign scan_out = '0;
 
   // resets
+  // The synchronized core reset drives only the copies below, one register per unit, bank and
+  // lane, and each unit is reset from its own copy one cycle later.
   logic reset;
   logic ring_reset;
 
   art_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .reset     (reset)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .reset      (reset)
   );
 
   art_reset_sync u_ring_reset (
-    .clk       (ring_clk),
-    .rst_n     (ring_rst_n),
-    .test_mode (test_mode),
-    .reset     (ring_reset)
+    .clk        (ring_clk),
+    .rst_n      (ring_rst_n),
+    .test_mode  (test_mode),
+    .reset      (ring_reset)
+  );
+
+  logic ring_core_reset;
+  logic intake_reset;
+  logic store_reset;
+  logic scheduler_reset;
+  logic node_write_reset;
+  logic fetch_reset;
+  logic ret_xbar_reset;
+  logic results_reset;
+
+  art_reset_copy u_ring_core_reset (
+    .clk         (clk),
+    .reset       (reset),
+    .test_mode   (test_mode),
+    .local_reset (ring_core_reset)
+  );
+
+  art_reset_copy u_intake_reset (
+    .clk         (clk),
+    .reset       (reset),
+    .test_mode   (test_mode),
+    .local_reset (intake_reset)
+  );
+
+  art_reset_copy u_store_reset (
+    .clk         (clk),
+    .reset       (reset),
+    .test_mode   (test_mode),
+    .local_reset (store_reset)
+  );
+
+  art_reset_copy u_scheduler_reset (
+    .clk         (clk),
+    .reset       (reset),
+    .test_mode   (test_mode),
+    .local_reset (scheduler_reset)
+  );
+
+  art_reset_copy u_node_write_reset (
+    .clk         (clk),
+    .reset       (reset),
+    .test_mode   (test_mode),
+    .local_reset (node_write_reset)
+  );
+
+  art_reset_copy u_fetch_reset (
+    .clk         (clk),
+    .reset       (reset),
+    .test_mode   (test_mode),
+    .local_reset (fetch_reset)
+  );
+
+  art_reset_copy u_ret_xbar_reset (
+    .clk         (clk),
+    .reset       (reset),
+    .test_mode   (test_mode),
+    .local_reset (ret_xbar_reset)
+  );
+
+  art_reset_copy u_results_reset (
+    .clk         (clk),
+    .reset       (reset),
+    .test_mode   (test_mode),
+    .local_reset (results_reset)
   );
 
   // configuration ring
@@ -81,10 +150,12 @@ module art_top
     .ring_clk           (ring_clk),
     .ring_reset         (ring_reset),
     .clk                (clk),
-    .core_reset         (reset),
+    .core_reset         (ring_core_reset),
     .ring_in_valid      (ring_in_valid),
+    .ring_in_ready      (ring_in_ready),
     .ring_in_data       (ring_in_data),
     .ring_out_valid     (ring_out_valid),
+    .ring_out_ready     (ring_out_ready),
     .ring_out_data      (ring_out_data),
     .config_root        (config_root),
     .config_region      (config_region),
@@ -105,10 +176,11 @@ module art_top
   logic                intake_grant;
   logic                new_valid;
   logic [CTX_BITS-1:0] new_id;
+  logic [LANES-1:0]    dispatch_enable;
 
   art_intake #(.LANES(LANES)) u_intake (
     .clk                (clk),
-    .reset              (reset),
+    .reset              (intake_reset),
     .lookup_valid       (lookup_valid),
     .lookup_ready       (lookup_ready),
     .lookup_key         (lookup_key),
@@ -117,6 +189,7 @@ module art_top
     .config_region      (config_region),
     .config_valid       (config_valid),
     .config_lane_enable (config_lane_enable),
+    .dispatch_enable    (dispatch_enable),
     .release_valid      (release_valid),
     .release_id         (release_id),
     .write_valid        (intake_valid),
@@ -144,7 +217,7 @@ module art_top
 
   art_ctx_store #(.LANES(LANES)) u_ctx_store (
     .clk                 (clk),
-    .reset               (reset),
+    .reset               (store_reset),
     .writeback_valid     (writeback_valid),
     .writeback_id        (writeback_id),
     .writeback_context   (writeback_context),
@@ -178,7 +251,7 @@ module art_top
 
   art_scheduler #(.LANES(LANES)) u_scheduler (
     .clk           (clk),
-    .reset         (reset),
+    .reset         (scheduler_reset),
     .new_valid     (new_valid),
     .new_id        (new_id),
     .return_valid  (return_valid),
@@ -189,7 +262,7 @@ module art_top
     .read_id       (schedule_read_id),
     .read_grant    (schedule_read_grant),
     .read_context  (read_context),
-    .lane_enable   (config_lane_enable),
+    .lane_enable   (dispatch_enable),
     .stage_valid   (stage_valid),
     .stage_id      (stage_id),
     .stage_context (stage_context),
@@ -215,11 +288,20 @@ module art_top
   logic [LANES-1:0]                lane_result_ready;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic lane_reset;
+
+    art_reset_copy u_reset (
+      .clk         (clk),
+      .reset       (reset),
+      .test_mode   (test_mode),
+      .local_reset (lane_reset)
+    );
+
     art_lane u_lane (
       .clk               (clk),
-      .reset             (reset),
+      .reset             (lane_reset),
       .test_mode         (test_mode),
-      .lane_enable       (config_lane_enable[l]),
+      .lane_enable       (dispatch_enable[l]),
       .drained           (lane_drained[l]),
       .stage_valid       (stage_valid),
       .stage_id          (stage_id),
@@ -268,7 +350,7 @@ module art_top
 
   art_node_write u_node_write (
     .clk           (clk),
-    .reset         (reset),
+    .reset         (node_write_reset),
     .node_wr_valid (node_wr_valid),
     .node_wr_ready (node_wr_ready),
     .node_wr_addr  (node_wr_addr),
@@ -284,9 +366,18 @@ module art_top
   logic [BANKS-1:0][255:0]         bank_out_data;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic bank_reset;
+
+    art_reset_copy u_reset (
+      .clk         (clk),
+      .reset       (reset),
+      .test_mode   (test_mode),
+      .local_reset (bank_reset)
+    );
+
     art_bank #(.LANES(LANES)) u_bank (
       .clk           (clk),
-      .reset         (reset),
+      .reset         (bank_reset),
       .test_mode     (test_mode),
       .request_valid (bank_request_valid[b]),
       .request_row   (bank_request_row),
@@ -307,7 +398,7 @@ module art_top
 
   art_fetch #(.LANES(LANES)) u_fetch (
     .clk             (clk),
-    .reset           (reset),
+    .reset           (fetch_reset),
     .test_mode       (test_mode),
     .written_valid   (written_valid),
     .written_id      (written_id),
@@ -343,7 +434,7 @@ module art_top
   // return crossbar
   art_ret_xbar #(.LANES(LANES)) u_ret_xbar (
     .clk          (clk),
-    .reset        (reset),
+    .reset        (ret_xbar_reset),
     .test_mode    (test_mode),
     .bank_valid   (bank_out_valid),
     .bank_lane    (bank_out_lane),
@@ -360,7 +451,7 @@ module art_top
   // results
   art_results #(.LANES(LANES)) u_results (
     .clk           (clk),
-    .reset         (reset),
+    .reset         (results_reset),
     .lane_valid    (lane_result_valid),
     .lane_id       (lane_result_id),
     .lane_tag      (lane_result_tag),

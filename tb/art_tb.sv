@@ -111,9 +111,11 @@ module art_tb;
   logic [5:0]   axi_rid = '0;
   logic [1:0]   axi_rresp = '0;
   logic         axi_rlast = 1'b0;
-  logic         ring_in_valid = 1'b0;
-  logic [7:0]   ring_in_data = '0;
+  logic         ring_in_valid;
+  logic         ring_in_ready;
+  logic [7:0]   ring_in_data;
   logic         ring_out_valid;
+  logic         ring_out_ready = 1'b1;
   logic [7:0]   ring_out_data;
   logic [15:0]  scan_out;
 
@@ -146,8 +148,10 @@ module art_tb;
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
     .ring_in_valid  (ring_in_valid),
+    .ring_in_ready  (ring_in_ready),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
+    .ring_out_ready (ring_out_ready),
     .ring_out_data  (ring_out_data),
     .scan_en        (1'b0),
     .test_mode      (1'b0),
@@ -240,24 +244,26 @@ module art_tb;
   logic        ar_hold_valid = 1'b0;
   logic [45:0] ar_hold = '0;
 
-  // ring side: the ring's own reset and an echo check of every byte
+  // ring side: the ring's own reset, the bytes in flight through the block, and output stalls
   logic       ring_sync_first = 1'b0;
   logic       ring_sync_second = 1'b0;
   wire        ring_reset_now = !ring_sync_second;
-  logic       ring_in_read = 1'b0;
-  logic [1:0] ring_in_index = '0;
+  ring_byte_t ring_in_byte = '0;
+  logic       ring_in_busy = 1'b0;
   ring_byte_t ring_bytes [$];
+  ring_byte_t ring_flight [$];
   int         ring_bytes_queued = 0;
   int         ring_bytes_sent = 0;
   logic       core_reset_request = 1'b1;
   logic       ring_reset_request = 1'b1;
   logic       ring_seen_reset = 1'b1;
-  logic       ring_seen_valid = 1'b0;
-  logic [7:0] ring_seen_data = '0;
-  logic       ring_seen_read = 1'b0;
-  logic [1:0] ring_seen_index = '0;
+  logic       ring_seen_prompt = 1'b0;
+  logic       ring_out_hold = 1'b0;
+  logic [7:0] ring_out_last = '0;
   logic       ring_checks_on = 1'b0;
   logic [31:0] ring_read_value = '0;
+  int         ring_stall_rate = 0;
+  logic [31:0] ring_stall_state = 32'd1;
 
   // tree building
   int onchip_next = 0;
@@ -591,9 +597,18 @@ module art_tb;
       ring_frame({2'b01, address}, data, 5, 1);
     endtask
 
+    // waits until every byte sent has been taken and has left on ring_out
+    static task automatic ring_drain();
+      for (int i = 0; i < 1000 && (ring_flight.size() > 0 || ring_in_valid); i++)
+        @(negedge ring_clk);
+      if (ring_flight.size() > 0 || ring_in_valid)
+        fail("ring bytes never taken or never left on ring_out");
+      repeat (2) @(negedge ring_clk);
+    endtask
+
     static task automatic ring_read(input logic [5:0] address, output logic [31:0] data);
       ring_frame({2'b10, address}, $urandom, 5, 1);
-      repeat (2) @(negedge ring_clk);
+      ring_drain();
       data = ring_read_value;
     endtask
 
@@ -1420,39 +1435,77 @@ module art_tb;
   always @(posedge ring_clk)
     ring_rst_n <= !ring_reset_request;
 
+  // The sender holds each byte until ring_in_ready takes it, and a gap entry drives ring_in_valid
+  // low for one cycle. An entry counts as sent once it is driven.
   always @(posedge ring_clk) begin
-    ring_byte_t next;
-    next = '{valid: 1'b0, read: 1'b0, index: 2'd0, data: ring_in_data};
-    if (ring_bytes.size() > 0) begin
-      next = ring_bytes.pop_front();
+    if (ring_in_busy && (!ring_in_valid || ring_in_ready))
+      ring_in_busy = 1'b0;
+    if (!ring_in_busy && ring_bytes.size() > 0) begin
+      ring_in_byte <= ring_bytes.pop_front();
+      ring_in_busy = 1'b1;
       ring_bytes_sent++;
     end
-    ring_in_valid <= next.valid;
-    ring_in_data <= next.data;
-    ring_in_read <= next.read;
-    ring_in_index <= next.index;
+    else if (!ring_in_busy)
+      ring_in_byte.valid <= 1'b0;
   end
 
+  assign ring_in_valid = ring_in_byte.valid;
+  assign ring_in_data = ring_in_byte.data;
+
+  // ring_out_ready changes on the falling edge, so that a path from it to ring_in_ready would show.
+  // Its stalls come from a generator of their own, which leaves the run's other random choices as
+  // they were.
+  always @(negedge ring_clk) begin
+    ring_stall_state = ring_stall_state * 32'd1103515245 + 32'd12345;
+    ring_out_ready <= 32'(ring_stall_state[30:16]) % 100 >= 32'(ring_stall_rate);
+  end
+
+  always @(ring_in_ready)
+    if (ring_checks_on && ring_clk === 1'b0)
+      bench::fail("ring_in_ready changed between ring_clk edges");
+
+  // every byte taken comes out in order, at once when nothing is ahead of it
   always @(posedge ring_clk) begin
+    ring_byte_t expected;
+    logic taken;
     ring_sync_first <= ring_rst_n;
     ring_sync_second <= ring_sync_first;
+    taken = ring_in_valid && ring_in_ready;
     if (ring_checks_on) begin
+      if (ring_reset_now && ring_in_ready !== 1'b0)
+        bench::fail("ring_in_ready high during ring reset");
       if (ring_seen_reset) begin
         if (ring_out_valid !== 1'b0)
           bench::fail("ring_out_valid high during ring reset");
       end
-      else if (ring_out_valid !== ring_seen_valid)
-        bench::fail($sformatf("ring_out_valid %b, expected %b one ring cycle after the input", ring_out_valid, ring_seen_valid));
-      else if (ring_seen_valid && ring_seen_read)
-        ring_read_value[8 * ring_seen_index +: 8] = ring_out_data;
-      else if (ring_seen_valid && ring_out_data !== ring_seen_data)
-        bench::fail($sformatf("ring_out_data %h, expected %h", ring_out_data, ring_seen_data));
+      else begin
+        if (ring_out_hold && (ring_out_valid !== 1'b1 || ring_out_data !== ring_out_last))
+          bench::fail("ring_out_valid dropped or ring_out_data changed before ring_out_ready");
+        if (ring_seen_prompt && ring_out_valid !== 1'b1)
+          bench::fail("a ring byte with nothing ahead of it did not appear one ring cycle after it was taken");
+        if (ring_out_valid && ring_out_ready) begin
+          if (ring_flight.size() == 0)
+            bench::fail($sformatf("ring_out_data %h with no ring byte taken", ring_out_data));
+          else begin
+            expected = ring_flight.pop_front();
+            if (expected.read)
+              ring_read_value[8 * expected.index +: 8] = ring_out_data;
+            else if (ring_out_data !== expected.data)
+              bench::fail($sformatf("ring_out_data %h, expected %h", ring_out_data, expected.data));
+          end
+        end
+      end
     end
+
+    // the bytes in the block are lost in a ring reset
+    if (ring_reset_now)
+      ring_flight.delete();
+    else if (taken)
+      ring_flight.push_back(ring_in_byte);
+    ring_seen_prompt <= taken && !ring_reset_now && ring_flight.size() == 1;
     ring_seen_reset <= ring_reset_now;
-    ring_seen_valid <= ring_in_valid;
-    ring_seen_data <= ring_in_data;
-    ring_seen_read <= ring_in_read;
-    ring_seen_index <= ring_in_index;
+    ring_out_hold <= ring_out_valid && !ring_out_ready && !ring_reset_now;
+    ring_out_last <= ring_out_data;
   end
 
   // watchdog
@@ -1482,6 +1535,13 @@ module art_tb;
       "ring_reset": bench::test_ring_reset();
       "resets": bench::test_resets();
       "cases": bench::test_cases();
+      "review": bench::test_review();
+      "fairness": bench::test_fairness();
+      "root_change": bench::test_root_change();
+      "lanes_off": bench::test_lanes_off();
+      "offchip_burst": bench::test_offchip_burst();
+      "ring_start": bench::test_ring_start();
+      "write_reset": bench::test_write_reset();
       default: bench::fail($sformatf("unknown test '%s'", test_name));
     endcase
     bench::finish_run();

@@ -825,6 +825,7 @@
       masks[3] = 32'h1FFF_FFFF;
       masks[4] = 32'h0000_003F;
       masks[5] = 32'(all_lanes);
+      ring_stall_rate = 30;
 
       // reset values
       ring_expect(REG_ROOT, 32'h0, "reset value");
@@ -881,7 +882,7 @@
       ring_frame({2'b01, REG_AXI_HIGH}, 32'h0000_0015, 5, 0);
       ring_frame({2'b10, REG_AXI_HIGH}, 32'h0, 5, 0);
       ring_frame({2'b01, REG_AXI_HIGH}, 32'h0000_002a, 5, 1);
-      repeat (2) @(negedge ring_clk);
+      ring_drain();
       if (ring_read_value !== 32'h15)
         fail($sformatf("read right after a write gives %h", ring_read_value));
       ring_expect(REG_AXI_HIGH, 32'h2a, "back-to-back write");
@@ -937,6 +938,7 @@
         offer(chain_keys[6][random_below(16)]);
       wait_idle("bank conflicts");
       check_counters("ring");
+      ring_stall_rate = 0;
     endtask
 
     // core reset alone
@@ -1042,6 +1044,7 @@
       logic [31:0] root;
       result_rate = 100;
       lookup_rate = 95;
+      ring_stall_rate = 30;
       random_tree_setup(120, 30, 8, 10, all_lanes, root);
       for (int round = 0; round < 3; round++) begin
         /*verilator unroll_disable*/
@@ -1071,6 +1074,7 @@
         offer_random(300);
         wait_idle("after rewrite");
       end
+      ring_stall_rate = 0;
     endtask
 
     // minimum resets, together, and across a configuration transfer
@@ -1275,4 +1279,372 @@
           name = {name, list.substr(i, i)};
       end
       check_counters("cases");
+    endtask
+
+    // every lane on one bank for a long stretch: each read wins the bank within LANES turns
+    static task automatic test_fairness();
+      int bound;
+      clear_images();
+      build_bank_trees();
+      load_image();
+      configure({KIND_NODE4, onchip_line(onchip_number(20, 2))}, cfg_region, all_lanes);
+      result_rate = 100;
+      lookup_rate = 100;
+      latency_peak = '0;
+      for (int i = 0; i < 3000; i++)
+        offer(chain_keys[2][random_below(16)]);
+      wait_idle("one bank for every lane");
+
+      // Three reads of LANES turns each, behind at most 63 lookups of three lines that the bank
+      // serves at one line per cycle, and 20 cycles of intake and result.
+      bound = 3 * 64 + 3 * 10 * lanes + 20;
+      $display("fairness: longest lookup %0d cycles, bound %0d, %0d lanes", latency_peak, bound, lanes);
+      if (latency_peak > 64'(bound))
+        fail($sformatf("a lookup took %0d cycles with every lane on one bank, above %0d at %0d lanes", latency_peak, bound, lanes));
+    endtask
+
+    // root replacement: a node16 and a node48 over the same keys, each with its own leaves
+    static logic [127:0] switch_keys [16];
+    static logic [7:0]   switch_bytes [16];
+    static logic         switch_racing = 1'b0;
+
+    static function automatic void switch_leaves(input int first);
+      for (int j = 0; j < 16; j++)
+        onchip_build[first + j] = leaf_line(switch_keys[j], random_value());
+    endfunction
+
+    static function automatic void switch_node16(input int base, input int leaves);
+      logic [255:0] data;
+      data = header_line(0, 16, switch_keys[0], 0);
+      data[127:80] = '0;
+      for (int j = 0; j < 16; j++)
+        data[8 * (16 + j) +: 8] = switch_bytes[j];
+      onchip_build[base] = data;
+      onchip_build[base + 1] = '0;
+      onchip_build[base + 2] = '0;
+      for (int j = 0; j < 16; j++)
+        onchip_build[base + 1 + j / 8][32 * (j % 8) +: 32] = {KIND_LEAF, onchip_line(leaves + j)};
+    endfunction
+
+    static function automatic void switch_node48(input int base, input int leaves);
+      onchip_build[base] = header_line(0, 16, switch_keys[0], 0);
+      for (int k = 1; k < 15; k++)
+        onchip_build[base + k] = '0;
+      for (int j = 0; j < 16; j++) begin
+        /*verilator unroll_disable*/
+        onchip_build[base + 1 + int'(switch_bytes[j][7:5])][8 * switch_bytes[j][4:0] +: 8] = 8'(j + 1);
+        onchip_build[base + 9 + j / 8][32 * (j % 8) +: 32] = {KIND_LEAF, onchip_line(leaves + j)};
+      end
+    endfunction
+
+    static task automatic push_build(input int first, input int count);
+      for (int n = first; n < first + count; n++)
+        push_write(n, onchip_build[n], 1'b0);
+    endtask
+
+    static task automatic push_junk(input int first, input int count);
+      for (int n = first; n < first + count; n++)
+        push_write(n, random_line(), 1'b0);
+    endtask
+
+    static task automatic test_root_change();
+      logic [127:0] key;
+      logic [31:0] roots [2];
+      int bases [2];
+      int leaves [2];
+      int sizes [2];
+      int area;
+      int retire;
+      key = random_key();
+      void'(distinct_bytes(16, switch_bytes));
+      for (int j = 0; j < 16; j++)
+        switch_keys[j] = set_key_byte(random_key(), 0, switch_bytes[j]);
+      bases[0] = 100;
+      bases[1] = 120;
+      leaves[0] = 300;
+      leaves[1] = 340;
+      sizes[0] = 3;
+      sizes[1] = 15;
+      roots[0] = {KIND_NODE16, onchip_line(bases[0])};
+      roots[1] = {KIND_NODE48, onchip_line(bases[1])};
+      clear_images();
+      switch_leaves(leaves[0]);
+      switch_node16(bases[0], leaves[0]);
+      load_image();
+
+      // One lane keeps lookups waiting for dispatch long after the STATUS read returns, so that a
+      // lookup that still follows the old root would read the reused lines.
+      configure(roots[0], cfg_region, 8'd1);
+      result_rate = 100;
+      lookup_rate = 100;
+      write_rate = 100;
+      area = 0;
+
+      // lookups before, during and after each switch
+      switch_racing = 1'b1;
+      fork
+        begin
+          while (switch_racing) begin
+            if (lookup_queue.size() < 8)
+              offer(random_below(8) == 0 ? random_key() : switch_keys[random_below(16)]);
+            @(negedge clk);
+          end
+        end
+        begin
+          for (int round = 0; round < 6; round++) begin
+            /*verilator unroll_disable*/
+            cycles(100 + random_below(200));
+
+            // the new root and its leaves go into the free area
+            switch_leaves(leaves[1 - area]);
+            if (area == 0)
+              switch_node48(bases[1], leaves[1]);
+            else
+              switch_node16(bases[0], leaves[0]);
+            push_build(leaves[1 - area], 16);
+            push_build(bases[1 - area], sizes[1 - area]);
+            wait_write_taken();
+
+            // ROOT through the ring, then STATUS until bit 0 is low
+            alt_root = roots[area];
+            alt_valid = 1'b1;
+            cfg_root = roots[1 - area];
+            ring_write(REG_ROOT, roots[1 - area]);
+            wait_transfer();
+            alt_valid = 1'b0;
+            retire = accepted;
+
+            // the old lines are reused once every earlier lookup has returned
+            cycles(random_below(100));
+            while (oldest_outstanding() < retire)
+              @(negedge clk);
+            push_junk(bases[area], sizes[area]);
+            push_junk(leaves[area], 16);
+            wait_write_taken();
+            area = 1 - area;
+          end
+          cycles(300);
+          switch_racing = 1'b0;
+        end
+      join
+      wait_idle("root replacement");
+      set_lanes(all_lanes);
+    endtask
+
+    // every lane disabled with lookups in flight, reads outstanding and the fetch buffer filling
+    static logic lanes_off_watch = 1'b0;
+
+    static task automatic test_lanes_off();
+      logic [31:0] root;
+      logic [31:0] data;
+      logic [63:0] start;
+      int stall;
+      int reads;
+      int early;
+      int first_errors;
+      result_rate = 100;
+      lookup_rate = 100;
+      random_tree_setup(120, 60, 4, 0, all_lanes, root);
+      axi_latency_min = 150;
+      axi_latency_max = 300;
+      for (int round = 0; round < 2; round++) begin
+        /*verilator unroll_disable*/
+        offer_random(600);
+        for (int i = 0; i < 3000 && $countones(axi_outstanding) < 10; i++)
+          cycles(1);
+        reads = $countones(axi_outstanding);
+        first_errors = errors;
+        ring_write(REG_LANE_ENABLE, 32'h0);
+        wait_transfer();
+        cfg_lane_enable = 8'd0;
+        $display("lanes off: every lane disabled with %0d lookups in flight and %0d reads outstanding", outstanding, reads);
+
+        // no lookup is taken, every accepted one returns, and the drained bits come last
+        progress_exempt = 1'b1;
+        lanes_off_watch = 1'b1;
+        start = cycle;
+        early = 0;
+        fork
+          begin
+            stall = 0;
+            while (lanes_off_watch) begin
+              @(negedge clk);
+              if (lookup_ready !== 1'b0)
+                fail("lookup_ready high with every lane disabled");
+              stall = axi_rvalid && !axi_rready ? stall + 1 : 0;
+              if (stall == 2000)
+                fail("axi_rready low for 2000 cycles with every lane disabled and a beat offered");
+            end
+          end
+          begin
+            while (outstanding > 0 && cycle - start < 20000) begin
+              ring_read(REG_LANE_DRAINED, data);
+              if (data == 32'(all_lanes) && outstanding > 0 && early == 0) begin
+                early = 1;
+                fail($sformatf("LANE_DRAINED reads %h with %0d lookups still in flight", data, outstanding));
+              end
+            end
+            if (outstanding > 0)
+              fail($sformatf("%0d lookups never returned with every lane disabled", outstanding));
+            else
+              $display("lanes off: every lookup returned %0d cycles after the lanes were disabled", cycle - start);
+            lanes_off_watch = 1'b0;
+          end
+        join
+        if (outstanding == 0) begin
+          wait_copies();
+          ring_expect(REG_LANE_DRAINED, 32'(all_lanes), "every lane disabled and empty");
+        end
+        progress_exempt = 1'b0;
+        last_progress = cycle;
+        set_lanes(all_lanes);
+        wait_idle("lanes enabled after every lane was disabled");
+        if (errors > first_errors)
+          break;
+      end
+      axi_defaults();
+      check_counters("lanes off");
+    endtask
+
+    // every lane sends contexts off chip in the same cycles, twice per lookup
+    static logic [127:0] burst_keys [64];
+
+    static function automatic logic [31:0] build_burst_tree();
+      logic [7:0] bytes [16];
+      logic [7:0] inner [16];
+      logic [7:0] branch [4];
+      logic [31:0] pointer [4];
+      logic [255:0] data;
+      logic [127:0] key;
+      logic [127:0] child_key;
+      logic [28:0] node;
+      logic [28:0] leaf;
+      key = random_key();
+      void'(distinct_bytes(16, bytes));
+      data = header_line(0, 16, key, 0);
+      data[127:80] = '0;
+      for (int j = 0; j < 16; j++)
+        data[8 * (16 + j) +: 8] = bytes[j];
+      put_line(onchip_line(0), data);
+      put_line(onchip_line(1), '0);
+      put_line(onchip_line(2), '0);
+      for (int j = 0; j < 16; j++) begin
+        /*verilator unroll_disable*/
+        child_key = set_key_byte(key, 0, bytes[j]);
+        void'(distinct_bytes(4, inner));
+        void'(allocate(1, 1'b1, node));
+        for (int k = 0; k < 4; k++) begin
+          /*verilator unroll_disable*/
+          burst_keys[4 * j + k] = set_key_byte(set_key_byte(random_key(), 0, bytes[j]), 1, inner[k]);
+          void'(allocate(1, 1'b1, leaf));
+          put_line(leaf, leaf_line(burst_keys[4 * j + k], random_value()));
+          branch[k] = inner[k];
+          pointer[k] = {KIND_LEAF, leaf};
+        end
+        put_line(node, make_node4(0, 4, child_key, 1, branch, pointer));
+        put_word(onchip_line(1 + j / 8), j % 8, {KIND_NODE4, node});
+      end
+      return {KIND_NODE16, onchip_line(0)};
+    endfunction
+
+    static task automatic test_offchip_burst();
+      region_t region;
+      logic [31:0] root;
+      region = random_region();
+      region.offchip_high = region.offchip_low + 29'd4095;
+      cfg_region = region;
+      clear_images();
+      root = build_burst_tree();
+      load_image();
+      configure(root, region, all_lanes);
+      result_rate = 100;
+      lookup_rate = 100;
+      ar_ready_rate = 100;
+      r_valid_rate = 100;
+      axi_latency_min = 1;
+      axi_latency_max = 4;
+      for (int i = 0; i < 3000; i++)
+        offer(burst_keys[random_below(64)]);
+      wait_idle("off-chip bursts");
+      axi_defaults();
+      check_counters("off-chip bursts");
+    endtask
+
+    // a write frame whose first byte comes in the first ring cycle after ring_rst_n rises, held until
+    // ring_in_ready takes it
+    static task automatic test_ring_start();
+      logic [31:0] value;
+      int first_errors;
+      for (int round = 0; round < 3; round++) begin
+        /*verilator unroll_disable*/
+        ring_stall_rate = 30 * round;
+        value = {KIND_LEAF, 29'($urandom)};
+        @(negedge ring_clk);
+        ring_reset_request = 1'b1;
+        repeat (RING_RESET_MIN + round) @(negedge ring_clk);
+
+        // the frame is queued before the edge that raises ring_rst_n, so its first byte follows that edge
+        ring_reset_request = 1'b0;
+        ring_write(REG_ROOT, value);
+        first_errors = errors;
+        ring_expect(REG_ROOT, value, "write frame from the first ring cycle after ring_rst_n rises");
+        wait_transfer();
+        configure(cfg_root, cfg_region, all_lanes);
+        if (errors > first_errors)
+          break;
+      end
+      ring_stall_rate = 0;
+    endtask
+
+    // node writes accepted in the cycles before a core reset are kept
+    static task automatic test_write_reset();
+      logic [7:0] bytes [16];
+      logic [127:0] keys [16];
+      logic [127:0] key;
+      logic [255:0] data;
+      result_rate = 100;
+      lookup_rate = 100;
+      write_rate = 100;
+      clear_images();
+      key = random_key();
+      void'(distinct_bytes(16, bytes));
+      data = header_line(0, 16, key, 0);
+      data[127:80] = '0;
+      for (int j = 0; j < 16; j++)
+        data[8 * (16 + j) +: 8] = bytes[j];
+      onchip_build[600] = data;
+      onchip_build[601] = '0;
+      onchip_build[602] = '0;
+      for (int j = 0; j < 16; j++) begin
+        /*verilator unroll_disable*/
+        keys[j] = set_key_byte(random_key(), 0, bytes[j]);
+        onchip_build[610 + j] = leaf_line(keys[j], random_value());
+        onchip_build[601 + j / 8][32 * (j % 8) +: 32] = {KIND_LEAF, onchip_line(610 + j)};
+      end
+      load_image();
+      configure({KIND_NODE16, onchip_line(600)}, cfg_region, all_lanes);
+
+      // the reset falls on a different write of the stream in each round
+      for (int round = 0; round < 12; round++) begin
+        /*verilator unroll_disable*/
+        for (int j = 0; j < 16; j++)
+          push_write(610 + j, leaf_line(keys[j], random_value()), 1'b0);
+        cycles(round);
+        core_reset(CORE_RESET_MIN);
+        clear_counts();
+        wait_idle("node writes across a core reset");
+        for (int j = 0; j < 16; j++)
+          offer(keys[j]);
+        wait_idle("lookups after a core reset");
+      end
+    endtask
+
+    // bank fairness, root replacement, off-chip bursts, ring start, every lane off, writes across a reset
+    static task automatic test_review();
+      test_fairness();
+      test_root_change();
+      test_offchip_burst();
+      test_ring_start();
+      test_lanes_off();
+      test_write_reset();
     endtask
