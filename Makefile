@@ -11,39 +11,57 @@ SIGNOFF_JOBS ?= 4
 DIE_WIDTH ?= 336.150
 DIE_HEIGHT ?= 224.10
 
-BUILD := build/art_top
+BUILD ?= build/art_top
+BUILD_PATH := $(abspath $(BUILD))
 LOGS := $(BUILD)/logs
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := constraints/art_top.func.sdc constraints/art_top.shift.sdc
 
 # ORFS runs synthesis only; its folders stay under the build folder.
 # DFFHQx4 has no scan twin, and the platform sets DONT_USE_CELLS itself, so the list is given here.
-ORFS_DIRS := WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
-	RESULTS_DIR=$(CURDIR)/$(BUILD)/orfs/results \
-	LOG_DIR=$(CURDIR)/$(BUILD)/orfs/logs \
-	REPORTS_DIR=$(CURDIR)/$(BUILD)/orfs/reports \
-	OBJECTS_DIR=$(CURDIR)/$(BUILD)/orfs/objects
+ORFS_DIRS := WORK_HOME=$(BUILD_PATH)/orfs \
+	RESULTS_DIR=$(BUILD_PATH)/orfs/results \
+	LOG_DIR=$(BUILD_PATH)/orfs/logs \
+	REPORTS_DIR=$(BUILD_PATH)/orfs/reports \
+	OBJECTS_DIR=$(BUILD_PATH)/orfs/objects
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	$(ORFS_DIRS) DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
 OPENROAD := openroad -no_init -no_splash -exit
-STAGE_ENV = BUILD_DIR=$(CURDIR)/$(BUILD) PROJECT_ROOT=$(CURDIR) DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT)
+STAGE_ENV = BUILD_DIR=$(BUILD_PATH) PROJECT_ROOT=$(CURDIR) DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT)
 
-.PHONY: all synth floorplan place groute picture check-sdc check-floorplan check-grid early ci ci-flow clean FORCE
+.PHONY: all synth floorplan place stitch cts groute route picture check-sdc check-floorplan check-grid early ci ci-flow clean FORCE
 
 all: place
+
+# Each stage depends on a digest of its sources, which changes only when their content does, so
+# that a build folder kept from an earlier checkout is reused where nothing changed.
+STAGE_SOURCES_synth := $(RTL) design.json flow/config.mk $(SDC)
+STAGE_SOURCES_floorplan := flow/floorplan.tcl flow/stage.tcl $(SDC)
+STAGE_SOURCES_scan := flow/scan.tcl flow/stage.tcl
+STAGE_SOURCES_pdn := flow/pdn.tcl flow/stage.tcl
+STAGE_SOURCES_place := flow/place.tcl flow/stage.tcl $(SDC)
+STAGE_SOURCES_stitch := flow/stitch.tcl flow/stage.tcl
+STAGE_SOURCES_cts := flow/cts.tcl flow/stage.tcl $(SDC)
+STAGE_SOURCES_groute := flow/groute.tcl flow/stage.tcl $(SDC)
+STAGE_SOURCES_route := flow/droute.tcl flow/stage.tcl
+
+$(BUILD)/digest/%: FORCE
+	mkdir -p $(dir $@)
+	sha256sum $(STAGE_SOURCES_$*) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # synthesis
 synth: $(BUILD)/synth.v
 
-$(BUILD)/synth.v: $(RTL) design.json flow/config.mk $(SDC)
+$(BUILD)/synth.v: $(BUILD)/digest/synth
 	mkdir -p $(BUILD)
 	rm -f $(BUILD)/orfs/results/1_*
-	$(ORFS) NUM_CORES=$(SYNTH_CORES) $(CURDIR)/$(BUILD)/orfs/results/1_2_yosys.v
+	$(ORFS) NUM_CORES=$(SYNTH_CORES) $(BUILD_PATH)/orfs/results/1_2_yosys.v
 	cp $(BUILD)/orfs/results/1_2_yosys.v $@
 	cp $(BUILD)/orfs/reports/synth_stat.txt $(BUILD)/synth_stat.txt
 
-$(BUILD)/vars.tcl: flow/config.mk
+$(BUILD)/vars.tcl: $(BUILD)/digest/synth
 	mkdir -p $(BUILD)
 	$(ORFS) vars
 	cp $(BUILD)/orfs/objects/vars.tcl $@
@@ -58,14 +76,14 @@ $(BUILD)/outline.mk: FORCE
 # floorplan: outline, macros, pins and taps, then scan flops, then the power grid
 floorplan: $(BUILD)/2_3_pdn.odb
 
-$(BUILD)/2_1_floorplan.odb: $(BUILD)/synth.v $(BUILD)/vars.tcl $(BUILD)/outline.mk flow/floorplan.tcl flow/stage.tcl $(SDC)
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/synth.v $(BUILD)/vars.tcl $(BUILD)/outline.mk $(BUILD)/digest/floorplan
 	mkdir -p $(LOGS)
 	$(STAGE_ENV) $(OPENROAD) -threads $(NUM_CORES) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log
 
-$(BUILD)/2_2_scan.odb: $(BUILD)/2_1_floorplan.odb flow/scan.tcl flow/stage.tcl
+$(BUILD)/2_2_scan.odb: $(BUILD)/2_1_floorplan.odb $(BUILD)/digest/scan
 	$(STAGE_ENV) $(OPENROAD) -threads $(NUM_CORES) flow/scan.tcl 2>&1 | tee $(LOGS)/2_2_scan.log
 
-$(BUILD)/2_3_pdn.odb: $(BUILD)/2_2_scan.odb flow/pdn.tcl flow/stage.tcl
+$(BUILD)/2_3_pdn.odb: $(BUILD)/2_2_scan.odb $(BUILD)/digest/pdn
 	$(STAGE_ENV) $(OPENROAD) -threads $(NUM_CORES) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_3_pdn.log
 
 # The pin order is a deliverable, so the floorplan's listing is kept beside the scripts.
@@ -75,15 +93,32 @@ flow/west_pin_order.txt: $(BUILD)/2_1_floorplan.odb
 # global placement
 place: $(BUILD)/3_place.odb
 
-$(BUILD)/3_place.odb: $(BUILD)/2_3_pdn.odb flow/place.tcl flow/stage.tcl $(SDC)
+$(BUILD)/3_place.odb: $(BUILD)/2_3_pdn.odb $(BUILD)/digest/place
 	$(STAGE_ENV) $(OPENROAD) -threads $(PLACE_CORES) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
 
-# global route for congestion, outside CI
-groute: $(BUILD)/3_groute.odb
+# scan chains, stitched by placement
+stitch: $(BUILD)/3_2_stitch.odb
 
-$(BUILD)/3_groute.odb: $(BUILD)/3_place.odb flow/groute.tcl flow/stage.tcl scripts/congestion.py
-	$(STAGE_ENV) $(OPENROAD) -threads $(PLACE_CORES) flow/groute.tcl 2>&1 | tee $(LOGS)/3_groute.log
-	python3 scripts/congestion.py $@ 2>&1 | tee $(BUILD)/reports/3_groute_windows.txt
+$(BUILD)/3_2_stitch.odb: $(BUILD)/3_place.odb $(BUILD)/digest/stitch
+	$(STAGE_ENV) $(OPENROAD) -threads $(NUM_CORES) flow/stitch.tcl 2>&1 | tee $(LOGS)/3_2_stitch.log
+
+# clock trees and repair at both corners
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/4_cts.odb: $(BUILD)/3_2_stitch.odb $(BUILD)/digest/cts
+	$(STAGE_ENV) $(OPENROAD) -threads $(NUM_CORES) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+
+# global route, repair on its wires, and detailed route
+groute: $(BUILD)/5_1_groute.odb
+
+$(BUILD)/5_1_groute.odb: $(BUILD)/4_cts.odb $(BUILD)/digest/groute
+	$(STAGE_ENV) $(OPENROAD) -threads $(NUM_CORES) flow/groute.tcl 2>&1 | tee $(LOGS)/5_1_groute.log
+	python3 scripts/congestion.py $@ 2>&1 | tee $(BUILD)/reports/5_1_groute_windows.txt
+
+route: $(BUILD)/5_2_route.odb
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_groute.odb $(BUILD)/digest/route
+	$(STAGE_ENV) ROUTE_THREADS=$(NUM_CORES) $(OPENROAD) -threads $(NUM_CORES) flow/droute.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
 # layout picture, also kept with the run records
 picture: $(BUILD)/3_place.png

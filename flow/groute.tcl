@@ -1,11 +1,17 @@
 source $::env(PROJECT_ROOT)/flow/stage.tcl
 
-read_libraries
-read_db $build/3_place.odb
+read_corners
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_constraints $project/constraints/art_top.func.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer M5
 
 # global route
-# Signals route on M2 to M7, and the clock on M4 to M7 once it has a tree. Every layer keeps a
-# quarter of its tracks for the detailed router.
+# Signals route on M2 to M7 and the clock on M4 to M7. Every layer keeps a quarter of its tracks
+# for the detailed router.
 set_routing_layers -signal M2-M7 -clock M4-M7
 foreach layer {M2 M3 M4 M5 M6 M7} {
   set_global_routing_layer_adjustment $layer 0.25
@@ -13,16 +19,42 @@ foreach layer {M2 M3 M4 M5 M6 M7} {
 set reports $build/reports
 file mkdir $reports
 utl::teeStringBegin
-global_route -allow_congestion -congestion_iterations 3 -verbose \
-  -congestion_report_file $reports/3_groute_congestion.rpt
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $reports/5_1_groute_congestion.rpt
 set routing [utl::teeStringEnd]
 
 # overflow per layer, from the router's own table
-set table [open $reports/3_groute_layers.txt w]
+set table [open $reports/5_1_groute_layers.txt w]
 foreach line [split $routing "\n"] {
   if {[regexp {^(M\d|Total)\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*\d+} $line]} {
     puts $table $line
   }
 }
 close $table
-save_stage 3_groute
+
+# repair on routed wires
+# The router's wires replace the placement estimate, so both corners are repaired again, with the
+# scan enable free as at the clock tree.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 10
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 10 -max_utilization 70
+set_dont_use $::env(DONT_USE_CELLS)
+detailed_placement -max_displacement {100 100}
+global_route -end_incremental -congestion_report_file $reports/5_1_groute_incremental.rpt
+check_placement -verbose
+global_connect
+save_stage 5_1_groute
+
+# timing on global-route parasitics
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  puts [format "groute: %s setup %.3f ns, hold %.3f ns" $corner \
+    [expr {[worst_slack -corner $corner -max] / 1000.0}] \
+    [expr {[worst_slack -corner $corner -min] / 1000.0}]]
+}
+report_checks -path_delay max -scenes slow -fields {slew cap fanout input_pins} -digits 1 > $reports/5_1_groute_setup.rpt
+report_checks -path_delay min -scenes fast -fields {slew cap fanout input_pins} -digits 1 > $reports/5_1_groute_hold.rpt

@@ -13,6 +13,67 @@ source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# bank mouths
+# Each bank's logic stays at the mouth of its channel, beside the macros' pins. Left free, the
+# placer is indifferent between short read data and short output wires, and it put the output
+# registers of all four south banks west of the row, so that their 1,024 read data wires crossed
+# the macros on M6 and overflowed there. The placer's regions count every macro of the die against
+# each region and diverge, so the bank cells are instead spread over their mouth by script, held
+# there through global placement, and legalized with the rest.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set mouth_depth [expr {round(16.0 * $dbu)}]
+set die_middle [expr {[[$block getDieArea] yMax] / 2}]
+set held {}
+for {set bank 0} {$bank < 8} {incr bank} {
+  set pattern "g_bank\\\\\\\[$bank\\\\\\\].*"
+  set macros {}
+  set logic {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    } else {
+      lappend logic $inst
+    }
+  }
+  if {[llength $macros] != 2 || ![llength $logic]} {
+    error "place: bank $bank has [llength $macros] macros and [llength $logic] cells"
+  }
+  set x0 [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] xMin}]]
+  set x1 [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] xMax}]]
+  set bottom [[[lindex $macros 0] getBBox] yMin]
+  set top [[[lindex $macros 0] getBBox] yMax]
+  if {$bottom > $die_middle} {
+    set y0 [expr {$bottom - $mouth_depth}]
+  } else {
+    set y0 $top
+  }
+
+  # a grid over the mouth, filled column by column in name order
+  set count [llength $logic]
+  set columns [expr {int(ceil(sqrt($count * double($x1 - $x0) / $mouth_depth)))}]
+  set rows [expr {int(ceil(double($count) / $columns))}]
+  set step_x [expr {($x1 - $x0) / $columns}]
+  set step_y [expr {$mouth_depth / $rows}]
+  set index 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $logic] {
+    set x [expr {$x0 + ($index / $rows) * $step_x}]
+    set y [expr {$y0 + ($index % $rows) * $step_y}]
+    $inst setLocation [expr {$x - $x % $site_width}] [expr {$y - $y % $row_height}]
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    incr index
+  }
+  puts [format "place: bank %d holds %d cells at its mouth, %.1f to %.1f um by %.1f to %.1f um" \
+    $bank $count [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] \
+    [expr {double($y0) / $dbu}] [expr {double($y0 + $mouth_depth) / $dbu}]]
+}
+
 # global placement
 # The timing-driven mode repairs the whole design inside every one of its passes, which does not
 # end in reasonable time at this size, so timing is repaired once after placement instead.
@@ -20,6 +81,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # the L, and falls back to a snapshot in which a quarter of the cells overlap. A slower rise of
 # the penalty converges.
 global_placement -density 0.60 -max_phi_coef 0.95
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # repair at the slow corner
 estimate_parasitics -placement

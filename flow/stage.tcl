@@ -15,6 +15,23 @@ proc read_libraries {} {
 
 # A constraint that matches nothing only warns in OpenSTA, so every warning while the SDC is read
 # stops the stage.
+# Stages from the clock tree on repair and time at both corners. The memories have one typical
+# view, which serves both, with the derates of the constraints.
+proc read_corners {} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  define_corners slow fast
+  foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+}
+
 proc read_constraints {sdc} {
   utl::teeStringBegin
   read_sdc $sdc

@@ -1,0 +1,17 @@
+source $::env(PROJECT_ROOT)/flow/stage.tcl
+
+read_libraries
+read_db $build/5_1_groute.odb
+
+# detailed route
+# The guides of the global route are kept, so the layers and adjustments are those of that stage.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set reports $build/reports
+file mkdir $reports
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $reports/5_2_route_drc.rpt \
+  -output_maze $reports/5_2_route_maze.log \
+  -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_end_iter 64 -verbose 1
+check_antennas -report_file $reports/5_2_route_antenna.rpt
+save_stage 5_2_route
