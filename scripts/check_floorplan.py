@@ -15,6 +15,9 @@ try:
 except ImportError:
     os.execvp("openroad", ["openroad", "-no_init", "-no_splash", "-exit", "-python", os.path.abspath(__file__)] + sys.argv[1:])
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import utilization
+
 # targets from the statement of work, sections Targets and Floorplan
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.03
@@ -118,8 +121,7 @@ for left, right in zip(rams, rams[1:]):
 if len(channels) != 8:
     fail(f"keep-outs: {len(channels)} bank channels found, 8 planned")
 
-# cells: nothing in the notch or a channel, utilization of the free area
-cell_area = 0.0
+# cells: nothing in the notch or a channel
 unplaced = 0
 for inst in block.getInsts():
     master = inst.getMaster()
@@ -129,7 +131,6 @@ for inst in block.getInsts():
         unplaced += 1
         continue
     cell = box(inst.getBBox())
-    cell_area += (cell[2] - cell[0]) * (cell[3] - cell[1])
     if overlaps(cell, notch):
         fail(f"keep-outs: {inst.getName()} lies in the notch")
     for channel in channels:
@@ -137,18 +138,20 @@ for inst in block.getInsts():
             fail(f"keep-outs: {inst.getName()} lies in a bank channel")
 if unplaced:
     fail(f"placement: {unplaced} cells are not placed")
-free_area = 0.0
 for row in block.getRows():
     r = box(row.getBBox())
     if overlaps(r, notch):
         fail(f"keep-outs: row {row.getName()} reaches into the notch")
-    free_area += (r[2] - r[0]) * (r[3] - r[1])
-utilization = cell_area / free_area
-print(f"utilization {utilization:.3f} of {free_area:.0f} um2 that macros and halos leave free")
-if utilization > UTILIZATION + UTILIZATION_TOLERANCE:
-    fail(f"utilization: {utilization:.3f} is above the target of {UTILIZATION}")
-if utilization < UTILIZATION - UTILIZATION_TOLERANCE:
-    message = f"utilization: {utilization:.3f} is below the target of {UTILIZATION}, so the outline is larger than needed"
+
+# utilization of the free area, as scripts/utilization.py measures it
+areas = utilization.measure(block)
+free_area = areas["free_area_um2"]
+used = areas["cell_area_um2"] / free_area if free_area > 0 else 0.0
+print(f"utilization {used:.3f} of {free_area:.0f} um2 that macros and halos leave free")
+if used > UTILIZATION + UTILIZATION_TOLERANCE:
+    fail(f"utilization: {used:.3f} is above the target of {UTILIZATION}")
+if used < UTILIZATION - UTILIZATION_TOLERANCE:
+    message = f"utilization: {used:.3f} is below the target of {UTILIZATION}, so the outline is larger than needed"
     if freeze:
         fail(message)
     else:
