@@ -30,7 +30,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 OPENROAD := openroad -no_init -no_splash -exit
 STAGE_ENV = BUILD_DIR=$(BUILD_PATH) PROJECT_ROOT=$(CURDIR) DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT)
 
-.PHONY: all synth floorplan place stitch cts groute route picture check-sdc check-floorplan check-grid early ci ci-flow clean FORCE
+.PHONY: all synth floorplan place stitch cts repair groute route eco picture check-sdc check-floorplan check-grid early ci ci-flow clean FORCE
 
 all: place
 
@@ -43,6 +43,8 @@ STAGE_SOURCES_pdn := flow/pdn.tcl flow/stage.tcl
 STAGE_SOURCES_place := flow/place.tcl flow/stage.tcl $(SDC)
 STAGE_SOURCES_stitch := flow/stitch.tcl flow/stage.tcl
 STAGE_SOURCES_cts := flow/cts.tcl flow/stage.tcl $(SDC)
+STAGE_SOURCES_repair := flow/repair.tcl flow/stage.tcl $(SDC)
+STAGE_SOURCES_eco := flow/eco.tcl flow/stage.tcl $(SDC)
 STAGE_SOURCES_groute := flow/groute.tcl flow/stage.tcl $(SDC)
 STAGE_SOURCES_route := flow/droute.tcl flow/stage.tcl
 
@@ -102,16 +104,21 @@ stitch: $(BUILD)/3_2_stitch.odb
 $(BUILD)/3_2_stitch.odb: $(BUILD)/3_place.odb $(BUILD)/digest/stitch
 	$(STAGE_ENV) $(OPENROAD) -threads $(NUM_CORES) flow/stitch.tcl 2>&1 | tee $(LOGS)/3_2_stitch.log
 
-# clock trees and repair at both corners
-cts: $(BUILD)/4_cts.odb
+# clock trees, then repair at both corners
+cts: $(BUILD)/4_1_cts.odb
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_2_stitch.odb $(BUILD)/digest/cts
-	$(STAGE_ENV) $(OPENROAD) -threads $(NUM_CORES) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+$(BUILD)/4_1_cts.odb: $(BUILD)/3_2_stitch.odb $(BUILD)/digest/cts
+	$(STAGE_ENV) $(OPENROAD) -threads $(NUM_CORES) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
+
+repair: $(BUILD)/4_2_repair.odb
+
+$(BUILD)/4_2_repair.odb: $(BUILD)/4_1_cts.odb $(BUILD)/digest/repair
+	$(STAGE_ENV) $(OPENROAD) -threads $(NUM_CORES) flow/repair.tcl 2>&1 | tee $(LOGS)/4_2_repair.log
 
 # global route, repair on its wires, and detailed route
 groute: $(BUILD)/5_1_groute.odb
 
-$(BUILD)/5_1_groute.odb: $(BUILD)/4_cts.odb $(BUILD)/digest/groute
+$(BUILD)/5_1_groute.odb: $(BUILD)/4_2_repair.odb $(BUILD)/digest/groute
 	$(STAGE_ENV) $(OPENROAD) -threads $(NUM_CORES) flow/groute.tcl 2>&1 | tee $(LOGS)/5_1_groute.log
 	python3 scripts/congestion.py $@ 2>&1 | tee $(BUILD)/reports/5_1_groute_windows.txt
 
@@ -119,6 +126,12 @@ route: $(BUILD)/5_2_route.odb
 
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_groute.odb $(BUILD)/digest/route
 	$(STAGE_ENV) ROUTE_THREADS=$(NUM_CORES) $(OPENROAD) -threads $(NUM_CORES) flow/droute.tcl 2>&1 | tee $(LOGS)/5_2_route.log
+
+# extracted timing and the last repairs on the routed database
+eco: $(BUILD)/5_3_eco.odb
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/digest/eco
+	$(STAGE_ENV) ROUTE_THREADS=$(NUM_CORES) $(OPENROAD) -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
 
 # layout picture, also kept with the run records
 picture: $(BUILD)/3_place.png

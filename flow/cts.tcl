@@ -42,11 +42,9 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# gated branches
-# The tree builder balances a gate's branch against the free-running tree only coarsely, and the
-# gated registers came out about 250 ps ahead of the free ones, which left thousands of hold misses
-# on the paths between them. Each gate's clock input therefore gets a chain of buffers that brings
-# the mean arrival at its registers to that of the free-running registers.
+# tree walks
+# Both walks follow the tree's buffers from a net. The first stops at registers and gates, and the
+# second lists the buffers of the free-running part.
 proc clock_sinks {net} {
   set flops {}
   set gates {}
@@ -66,7 +64,7 @@ proc clock_sinks {net} {
         }
       } elseif {[string match ICG* $master]} {
         lappend gates $inst
-      } elseif {[[$inst getMaster] isSequential]} {
+      } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
         lappend flops $inst
       }
     }
@@ -74,161 +72,243 @@ proc clock_sinks {net} {
   return [list $flops $gates]
 }
 
-proc mean_arrival {flops} {
+proc free_buffers {net} {
+  set buffers {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend buffers $inst
+        lappend queue $output
+      }
+    }
+  }
+  return $buffers
+}
+
+proc mean_arrival {flops {edge arrival_max_rise}} {
   set total 0.0
   foreach inst $flops {
-    set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+    set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] $edge]}]
   }
   return [expr {$total / [llength $flops]}]
 }
 
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set chain 0
-lassign [clock_sinks [[$block findBTerm clk] getNet]] free gates
+set clock_net [[$block findBTerm clk] getNet]
+lassign [clock_sinks $clock_net] free gates
 set target [mean_arrival $free]
 puts [format "cts: %d free-running registers at %.1f ps, %d clock gates" [llength $free] $target [llength $gates]]
-foreach pass {1 2} {
+
+# delay chains
+# A chain of buffers goes ahead of an input pin, taken from the pin's net, to delay everything
+# behind it.
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set chain 0
+proc delay_pin {input count} {
+  set source [$input getNet]
+  $input disconnect
+  lassign [[$input getInst] getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    incr ::chain
+    set buffer [odb::dbInst_create $::block $::delay_master clkdelay_$::chain]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $source
+    set source [odb::dbNet_create $::block clkdelay_net_$::chain]
+    $source setSigType CLOCK
+    [$buffer findITerm Y] connect $source
+  }
+  $input connect $source
+}
+
+# register groups
+# The tree builder balances a gate's branch against the free-running tree only coarsely, and the
+# gated groups came out spread over 110 ps. Every group is brought to the latest of them: the
+# free-running tree by a chain ahead of its own root buffers, and each gate by a chain ahead of its
+# clock input. One chain buffer adds about 22 ps at the slow corner.
+proc group_means {} {
+  lassign [clock_sinks $::clock_net] free gates
+  set means [list [list free $free [mean_arrival $free]]]
   foreach gate $gates {
     lassign [clock_sinks [[$gate findITerm GCLK] getNet]] gated nested
-    if {![llength $gated]} {
-      continue
+    if {[llength $gated]} {
+      lappend means [list $gate $gated [mean_arrival $gated]]
     }
-    set late [expr {$target - [mean_arrival $gated]}]
-    set count [expr {int(round($late / 22.0))}]
+  }
+  return $means
+}
+
+foreach pass {1 2} {
+  set means [group_means]
+  set target [tcl::mathfunc::max {*}[lmap entry $means {lindex $entry 2}]]
+  foreach entry $means {
+    lassign $entry owner flops mean
+    set count [expr {int(round(($target - $mean) / 22.0))}]
     if {$count < 1} {
       continue
     }
-    set input [$gate findITerm CLK]
-    set source [$input getNet]
-    $input disconnect
-    lassign [$gate getLocation] x y
-    for {set index 0} {$index < $count} {incr index} {
-      incr chain
-      set buffer [odb::dbInst_create $block $delay_master clkdelay_$chain]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $source
-      set source [odb::dbNet_create $block clkdelay_net_$chain]
-      $source setSigType CLOCK
-      [$buffer findITerm Y] connect $source
+    if {$owner ne "free"} {
+      delay_pin [$owner findITerm CLK] $count
+      continue
     }
-    $input connect $source
-    if {$pass == 2} {
-      puts [format "cts: %s had %.1f ps left after the first chain" [$gate getName] $late]
+    set roots {}
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend roots $iterm
+      }
+    }
+    foreach iterm $roots {
+      lassign [clock_sinks [[[$iterm getInst] findITerm Y] getNet]] flops gates
+      if {![llength $gates] && [llength $flops]} {
+        delay_pin $iterm $count
+      }
     }
   }
   estimate_parasitics -placement
 }
+puts [format "cts: %d delay buffers bring every register group to %.1f ps" $chain $target]
+
+# memory clock buffers
+# A memory needs 50 ps of hold on every input and has a long clock-to-output time, so it is
+# clocked about 100 ps ahead of the registers around it. The clock pins of each bank, and those of
+# the context store, get a buffer of their own at their centre, so that their load stays off the
+# tree. The buffer is driven from a nearby free-running tree buffer, chosen again until the
+# arrival at the pins comes within 15 ps of the goal. Taps behind a clock gate are left out, since
+# a closed gate would stop the memory.
+set goal [expr {$target - 100.0}]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set groups {}
+foreach entry $macro_clocks {
+  set iterm [lindex $entry 0]
+  if {[[lindex [[lindex $entry 1] getBTerms] 0] getName] ne "clk"} {
+    error "cts: [[$iterm getInst] getName] is not clocked by clk"
+  }
+  if {[regexp {g_bank\\\[(\d)\\\]} [[$iterm getInst] getName] -> bank]} {
+    dict lappend groups bank_$bank $iterm
+  } else {
+    dict lappend groups context $iterm
+  }
+}
+set taps {}
+foreach buffer [free_buffers $clock_net] {
+  lassign [$buffer getLocation] x y
+  lappend taps [list $buffer $x $y [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]]
+}
+
+proc pin_arrival {pins} {
+  set total 0.0
+  foreach iterm $pins {
+    set total [expr {$total + [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc nearest_tap {x y wanted} {
+  foreach reach {40 80 160 320} {
+    set best ""
+    set best_error 1e12
+    foreach tap $::taps {
+      lassign $tap buffer tap_x tap_y arrival
+      if {abs($tap_x - $x) + abs($tap_y - $y) > $reach * $::dbu} {
+        continue
+      }
+      set error [expr {abs($arrival - $wanted)}]
+      if {$error < $best_error} {
+        set best [list $buffer $arrival]
+        set best_error $error
+      }
+    }
+    if {$best ne ""} {
+      return $best
+    }
+  }
+  error "cts: no free-running tap near [expr {$x / $::dbu}] [expr {$y / $::dbu}]"
+}
+
+set drivers {}
+dict for {group pins} $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $pins]}]
+  set y [expr {$sum_y / [llength $pins]}]
+
+  # The pins lie in a channel or between macros, where no row is, so the buffer stands two rows
+  # beyond the macros' edge on the side toward the middle of the die.
+  set edges {}
+  foreach iterm $pins {
+    set box [[$iterm getInst] getBBox]
+    lappend edges [$box yMin] [$box yMax]
+  }
+  if {$y > [[$block getDieArea] yMax] / 2} {
+    set y [expr {[tcl::mathfunc::min {*}$edges] - 2 * $row_height}]
+  } else {
+    set y [expr {[tcl::mathfunc::max {*}$edges] + 2 * $row_height}]
+  }
+  set master [[ord::get_db] findMaster [expr {[llength $pins] > 2 ? "BUFx12f_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]]
+  set driver [odb::dbInst_create $block $master clkmacro_$group]
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clkmacro_net_$group]
+  $net setSigType CLOCK
+  [$driver findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  lassign [nearest_tap $x $y [expr {$goal - 60.0}]] tap arrival
+  [$driver findITerm A] connect [[$tap findITerm Y] getNet]
+  dict set drivers $group [list $driver $x $y $arrival]
+}
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set moved 0
+  dict for {group entry} $drivers {
+    lassign $entry driver x y arrival
+    set error [expr {[pin_arrival [dict get $groups $group]] - $goal}]
+    if {abs($error) < 15.0} {
+      continue
+    }
+    lassign [nearest_tap $x $y [expr {$arrival - $error}]] tap arrival
+    set input [$driver findITerm A]
+    $input disconnect
+    $input connect [[$tap findITerm Y] getNet]
+    dict set drivers $group [list $driver $x $y $arrival]
+    incr moved
+  }
+  if {!$moved} {
+    break
+  }
+}
+estimate_parasitics -placement
+
+# arrivals at both corners
+lassign [clock_sinks $clock_net] free gates
+puts [format "cts: %-48s %5d pins  slow %6.1f ps  fast %6.1f ps" "free-running registers" [llength $free] \
+  [mean_arrival $free] [mean_arrival $free arrival_min_rise]]
 foreach gate $gates {
   lassign [clock_sinks [[$gate findITerm GCLK] getNet]] gated nested
   if {[llength $gated]} {
-    puts [format "cts: %-60s %5d registers at %.1f ps" [$gate getName] [llength $gated] [mean_arrival $gated]]
+    puts [format "cts: %-48s %5d pins  slow %6.1f ps  fast %6.1f ps" [$gate getName] [llength $gated] \
+      [mean_arrival $gated] [mean_arrival $gated arrival_min_rise]]
   }
 }
-puts "cts: $chain delay buffers ahead of the clock gates"
-
-# Each memory clock pin joins the leaf net of the nearest free-running buffer of its own clock, so
-# that it sees the same insertion delay as the request and output registers beside it. Leaves
-# behind a clock gate are left out, since a closed gate would stop the memory.
-proc free_running {net root} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [expr {[$bterm getName] eq $root}]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set master [[$driver getInst] getMaster]
-    if {[string match ICG* [$master getName]]} {
-      return 0
-    }
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL"} {
-      return 0
-    }
-    set net [$input getNet]
-  }
-  return 0
-}
-
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]] && ![string match clkload* [$inst getName]]} {
-    continue
-  }
-  set output [$inst findITerm Y]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-    continue
-  }
-  set flops 0
-  foreach sink [[$output getNet] getITerms] {
-    if {[string match SDFH* [[[$sink getInst] getMaster] getName]]} {
-      incr flops
-    }
-  }
-  if {$flops} {
-    lappend leaves $inst
-  }
-}
-
 foreach entry $macro_clocks {
-  lassign $entry iterm root_net
-  set root [[lindex [$root_net getBTerms] 0] getName]
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 1e12
-  foreach leaf $leaves {
-    set net [[$leaf findITerm Y] getNet]
-    lassign [[$leaf findITerm Y] getAvgXY] found leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance && [free_running [[$leaf findITerm A] getNet] $root]} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "cts: no free-running leaf of $root for [[$iterm getInst] getName]"
-  }
-  $iterm connect $best
+  set iterm [lindex $entry 0]
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  puts [format "cts: %-48s %5d pins  slow %6.1f ps  fast %6.1f ps" [[$iterm getInst] getName] 1 \
+    [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
 }
-puts "cts: macro clock pins joined to the register tree"
 
-# Port budgets count from the mean arrival at the registers, which the constraints take from the
-# built tree once they are read again.
-set ::clock_tree_built 1
-read_constraints $project/constraints/art_top.func.sdc
-set_propagated_clock [all_clocks]
-
-# repair after the tree
-# Shift paths from one flop's output to the next scan input are short, so scan_en is left free
-# here, and hold repair covers them at functional speed, which is stricter than shift.
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-repair_clock_nets
-estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -max_passes 10
-
-# The memories need about 50 ps of hold on every input. The kit's hold buffers are barred in
-# general as weak drivers, and are allowed here for hold alone, where one replaces three buffers.
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 15 -max_utilization 70
-set_dont_use $::env(DONT_USE_CELLS)
-
-detailed_placement -max_displacement {100 100}
-check_placement -verbose
 global_connect
-save_stage 4_cts
-
-# timing after the tree
-set reports $build/reports
-file mkdir $reports
-estimate_parasitics -placement
-report_clock_skew > $reports/4_cts_skew.rpt
-foreach corner {slow fast} {
-  puts [format "cts: %s setup %.3f ns, hold %.3f ns" $corner \
-    [expr {[worst_slack -corner $corner -max] / 1000.0}] \
-    [expr {[worst_slack -corner $corner -min] / 1000.0}]]
-}
-report_checks -path_delay max -scenes slow -fields {slew cap fanout input_pins} -digits 1 > $reports/4_cts_setup.rpt
-report_checks -path_delay min -scenes fast -fields {slew cap fanout input_pins} -digits 1 > $reports/4_cts_hold.rpt
+save_stage 4_1_cts

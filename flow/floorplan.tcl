@@ -79,7 +79,10 @@ proc find_instances {master_name} {
 # Each bank's two macros face a channel with their pins, the left one mirrored. The channel is a
 # placement keep-out that carries only the macros' pin wiring. Banks stand back to back, the north
 # row from the west edge toward the notch with its mouths facing down, the south row on the south
-# edge ending at the east edge with its mouths facing up, so that bank 7 is the farthest.
+# edge ending at the east edge with its mouths facing up, so that bank 7 is the farthest. The
+# clock, address and enable pins lie at one end of a macro's edge, so the north row is also
+# mirrored top to bottom to bring them to its mouth, half a track off the grid so that the pins
+# stay on the M4 tracks.
 set ram_width 16.72
 set ram_height 84.0
 set channel 13.5
@@ -102,24 +105,25 @@ proc keep_out {x0 y0 x1 y1} {
 }
 
 # the half with line bits 127:0 goes west
-proc place_bank {macros x y} {
+proc place_bank {macros x y flip} {
   lassign [lsort -dictionary [lmap inst $macros {$inst getName}]] low high
   if {[string match "*low*" $high]} {
     lassign [list $high $low] low high
   }
+  lassign [expr {$flip ? "R180 MX" : "MY R0"}] west east
   set x [snap $x $::site_width up]
-  place_memory [$::block findInst $low] $x $y MY
+  place_memory [$::block findInst $low] $x $y $west
   set channel_x [expr {$x + $::ram_width}]
   set x [snap [expr {$x + $::ram_width + $::channel}] $::site_width up]
-  place_memory [$::block findInst $high] $x $y R0
+  place_memory [$::block findInst $high] $x $y $east
   keep_out $channel_x $y $x [expr {$y + $::ram_height}]
   return [expr {$x + $::ram_width}]
 }
 
-set north_y [snap [expr {$core_top - $ram_height}] $track_pitch down]
+set north_y [expr {[snap [expr {$core_top - $ram_height}] $track_pitch down] - $track_pitch / 2}]
 set x $margin
 foreach bank {0 1 2 3} {
-  set x [place_bank [dict get $banks $bank] $x $north_y]
+  set x [place_bank [dict get $banks $bank] $x $north_y 1]
 }
 
 set south_y [snap $margin $track_pitch up]
@@ -127,7 +131,7 @@ set bank_width [expr {2 * $ram_width + $channel + 2 * $site_width}]
 set south_x [expr {$core_right - 4 * $bank_width}]
 set x $south_x
 foreach bank {4 5 6 7} {
-  set x [place_bank [dict get $banks $bank] $x $south_y]
+  set x [place_bank [dict get $banks $bank] $x $south_y 0]
 }
 if {$x > $core_right} {
   error "floorplan: the south row ends at $x, beyond the core edge at $core_right"

@@ -1,7 +1,7 @@
 source $::env(PROJECT_ROOT)/flow/stage.tcl
 
 read_corners
-read_db $build/4_cts.odb
+read_db $build/4_2_repair.odb
 set ::clock_tree_built 1
 read_constraints $project/constraints/art_top.func.sdc
 set_propagated_clock [all_clocks]

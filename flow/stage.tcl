@@ -63,9 +63,9 @@ proc save_stage {name} {
   write_db $::build/$name.odb
 }
 
-# Every macro must lie inside the die and outside the notch, on the site and M4 track grids, upright
-# or mirrored, and clear of the others. The notch is the corner of the outline that lies inside its
-# bounding box.
+# Every macro must lie inside the die and outside the notch, on the site grid with its pins on the
+# M4 tracks, upright or mirrored, and clear of the others. The notch is the corner of the outline
+# that lies inside its bounding box.
 proc check_macros {} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -95,8 +95,18 @@ proc check_macros {} {
     if {[$box xMax] > [lindex $notch 0] && [$box yMax] > [lindex $notch 1]} {
       error "macros: $name reaches into the notch"
     }
-    if {[$box xMin] % round(0.054 * $dbu) || [$box yMin] % round(0.048 * $dbu)} {
-      error "macros: $name is off the site or track grid"
+    if {[$box xMin] % round(0.054 * $dbu)} {
+      error "macros: $name is off the site grid"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      if {(([$pin yMin] + [$pin yMax]) / 2 - round(0.012 * $dbu)) % round(0.048 * $dbu)} {
+        error "macros: the pins of $name are off the M4 tracks"
+      }
+      break
     }
     if {[lsearch {R0 MY MX R180} [$inst getOrient]] < 0} {
       error "macros: $name is turned by 90 degrees ([$inst getOrient])"

@@ -29,6 +29,7 @@ SUPPLY_LAYERS = ["M1", "M2", "M8", "M9"]
 RING_REACH = 40.0
 SITE_WIDTH = 0.054
 TRACK_PITCH = 0.048
+TRACK_OFFSET = 0.012
 
 # pin sides, first match wins
 SIDES = [
@@ -102,8 +103,12 @@ for index, (inst, b) in enumerate(macros):
     if b[0] < die[0] or b[1] < die[1] or b[2] > die[2] or b[3] > die[3]:
         fail(f"macros: {inst.getName()} lies outside the die")
     origin = inst.getBBox()
-    if origin.xMin() % round(SITE_WIDTH * dbu) or origin.yMin() % round(TRACK_PITCH * dbu):
-        fail(f"macros: {inst.getName()} is off the site or track grid")
+    if origin.xMin() % round(SITE_WIDTH * dbu):
+        fail(f"macros: {inst.getName()} is off the site grid")
+    signal = [iterm for iterm in inst.getITerms() if iterm.getSigType() == "SIGNAL"]
+    pin = signal[0].getBBox()
+    if ((pin.yMin() + pin.yMax()) // 2 - round(TRACK_OFFSET * dbu)) % round(TRACK_PITCH * dbu):
+        fail(f"macros: the pins of {inst.getName()} are off the M4 tracks")
     for other, c in macros[index + 1:]:
         if overlaps(b, c):
             fail(f"macros: {inst.getName()} overlaps {other.getName()}")

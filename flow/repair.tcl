@@ -1,0 +1,47 @@
+source $::env(PROJECT_ROOT)/flow/stage.tcl
+
+read_corners
+read_db $build/4_1_cts.odb
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Port budgets count from the mean arrival at the registers, which the constraints take from the
+# built tree once they are read again.
+set ::clock_tree_built 1
+read_constraints $project/constraints/art_top.func.sdc
+set_propagated_clock [all_clocks]
+
+# repair after the tree
+# Shift paths from one flop's output to the next scan input are short, so scan_en is left free
+# here, and hold repair covers them at functional speed, which is stricter than shift.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_passes 10
+
+# The memories need about 50 ps of hold on every input. The kit's hold buffers are barred in
+# general as weak drivers, and are allowed here for hold alone, where one replaces three buffers.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 15 -max_utilization 70
+set_dont_use $::env(DONT_USE_CELLS)
+
+detailed_placement -max_displacement {100 100}
+check_placement -verbose
+global_connect
+save_stage 4_2_repair
+
+# timing after the tree
+set reports $build/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_clock_skew > $reports/4_2_repair_skew.rpt
+foreach corner {slow fast} {
+  puts [format "repair: %s setup %.3f ns, hold %.3f ns" $corner \
+    [expr {[worst_slack -corner $corner -max] / 1000.0}] \
+    [expr {[worst_slack -corner $corner -min] / 1000.0}]]
+}
+report_checks -path_delay max -scenes slow -fields {slew cap fanout input_pins} -digits 1 > $reports/4_2_repair_setup.rpt
+report_checks -path_delay min -scenes fast -fields {slew cap fanout input_pins} -digits 1 > $reports/4_2_repair_hold.rpt
