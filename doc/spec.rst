@@ -278,9 +278,6 @@ lanes, and its number (0 to 63) names it wherever it goes, including ``axi_arid`
    * - ``line``
      - 29
      - The line address of the next read.
-   * - ``onchip``
-     - 11
-     - The on-chip line number of the next read, when the pass is READ.
    * - ``depth``
      - 5
      - Key bytes consumed.
@@ -309,7 +306,7 @@ lanes, and its number (0 to 63) names it wherever it goes, including ``axi_arid`
      - next turn
    * - READ
      - 0
-     - ``REQ`` issues a read of the on-chip line ``onchip``.
+     - ``REQ`` issues a read of the on-chip line numbered by bits [10:0] of ``line``.
    * - FETCH
      - 1
      - ``REQ`` names the context's entry in the fetch buffer, and the line comes from there.

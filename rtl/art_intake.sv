@@ -217,7 +217,6 @@ module art_intake
     write_context.status = head.status;
     write_context.pass = head.pass;
     if (head.pass == PASS_READ) begin
-      write_context.onchip = head.node.line[ONCHIP_BITS-1:0];
     end
   end
 

@@ -498,7 +498,6 @@ module art_lane
         next_lookup.pass = (move.region == REGION_ONCHIP) ? PASS_READ : PASS_OFFCHIP;
         next_lookup.status = STATUS_HIT;
         next_lookup.line = move.target.line;
-        next_lookup.onchip = move.target.line[ONCHIP_BITS-1:0];
         next_lookup.depth = move.depth;
         next_lookup.phase = move.phase;
         next_lookup.select = move.select;

@@ -43,13 +43,12 @@ package art_pkg;
 
   // one context, exactly one 256-bit word of the context store
   typedef struct packed {
-    logic [28:0] spare;
+    logic [39:0] spare;
     logic [1:0] pass;
     logic [1:0] status;
     logic [7:0] select;
     logic [1:0] phase;
     logic [4:0] depth;
-    logic [ONCHIP_BITS-1:0] onchip;
     logic [LINE_BITS-1:0] line;
     pointer_t node;
     logic [7:0] tag;

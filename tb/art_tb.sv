@@ -28,6 +28,7 @@ module art_tb;
   localparam int ONCHIP_LINES = 2048;
   localparam int WINDOW_LINES = 4096;
   localparam int PROGRESS_LIMIT = 6000;
+  localparam int TREE_OFFCHIP_MIN = 8;
 
   typedef struct packed {
     logic [1:0] status;
@@ -270,6 +271,7 @@ module art_tb;
   int onchip_limit = ONCHIP_LINES;
   int offchip_next = 0;
   int offchip_limit = 2048;
+  int offchip_nodes = 0;
   logic [127:0] leaf_keys [$];
   logic [127:0] probe_keys [$];
 
@@ -738,6 +740,7 @@ module art_tb;
       end
       onchip_next = 0;
       offchip_next = 0;
+      offchip_nodes = 0;
       leaf_keys.delete();
       probe_keys.delete();
     endfunction
@@ -892,6 +895,10 @@ module art_tb;
         roll = random_below(100);
         pointer = '0;
 
+        // the root is always a sound inner node, so that every lookup walks on past it
+        if (slot.root)
+          roll = 100;
+
         // injected faults and misses in the pointer itself
         if (roll < fault_rate / 3)
           pointer = '0;
@@ -908,7 +915,7 @@ module art_tb;
         else if (roll < fault_rate + 3)
           pointer = {3'(KIND_NODE16 + random_below(3)), edge_lines[random_below(2)]};
         else begin
-          roll = random_below(100);
+          roll = slot.root ? 30 + random_below(70) : random_below(100);
           if (depth >= 12 || nodes >= budget || roll < 30)
             kind = KIND_LEAF;
           else if (roll < 60)
@@ -927,6 +934,8 @@ module art_tb;
             placed = allocate(lines, 1'b1, base);
           if (!placed)
             kind = KIND_EMPTY;
+          else if (region_of(base, cfg_region) == REGION_OFFCHIP)
+            offchip_nodes++;
           nodes++;
 
           // prefix length, now and then past the key's end
@@ -938,7 +947,7 @@ module art_tb;
             prefix_length = 9 + random_below(3);
           if (depth + prefix_length > 15)
             prefix_length = 15 - depth;
-          if (random_below(100) < fault_rate / 4)
+          if (!slot.root && random_below(100) < fault_rate / 4)
             prefix_length = 16 - depth + random_below(3);
           if (prefix_length < 0)
             prefix_length = 0;
@@ -1110,8 +1119,17 @@ module art_tb;
       region_t region;
       region = random_region();
       cfg_region = region;
-      clear_images();
-      root = build_random_tree(budget, offchip_rate, fault_rate);
+
+      // a tree with too few off-chip nodes is built again, so that every seed reads over AXI
+      for (int attempt = 0; attempt < 20; attempt++) begin
+        /*verilator unroll_disable*/
+        clear_images();
+        root = build_random_tree(budget, offchip_rate, fault_rate);
+        if (offchip_rate == 0 || offchip_nodes >= TREE_OFFCHIP_MIN)
+          break;
+      end
+      if (offchip_rate > 0 && offchip_nodes < TREE_OFFCHIP_MIN)
+        fail($sformatf("random tree with only %0d off-chip nodes", offchip_nodes));
       for (int n = 0; n < WINDOW_LINES; n++)
         if (random_below(1000) < error_rate)
           offchip_error[n] = 2'(1 + random_below(3));
@@ -1149,6 +1167,15 @@ module art_tb;
       while (stale_sent == stale_before)
         @(negedge clk);
       ar_block = 1'b0;
+    endtask
+
+    // waits until an off-chip read is outstanding, so that the reset which follows meets it
+    static task automatic wait_reads(input string what);
+      for (int i = 0; i < 3000 && axi_outstanding == '0; i++)
+        @(negedge clk);
+      if (axi_outstanding == '0)
+        fail($sformatf("%s: no AXI read outstanding", what));
+      $display("%s: %0d lookups in flight, %0d AXI reads outstanding", what, outstanding, $countones(axi_outstanding));
     endtask
 
     static task automatic axi_defaults();

@@ -507,6 +507,61 @@
       check_counters("after core reset");
       context_round();
       check_counters("context numbers");
+      read_port_round();
+      check_counters("store read port");
+    endtask
+
+    // The fetch unit and the scheduler take turns at the store's read port. Lookups at an off-chip
+    // root leaf wait with their reads held back, then a stream of lookups at an on-chip root leaf
+    // frees a lane slot in every cycle, so the scheduler asks for the store in every cycle, and the
+    // off-chip lookups must still return while the stream lasts.
+    static task automatic read_port_round();
+      region_t region;
+      logic [127:0] keys [2];
+      logic [28:0] leaf;
+      logic [63:0] start;
+      int first;
+      region = random_region();
+      region.offchip_high = region.offchip_low + 29'd4095;
+      cfg_region = region;
+      clear_images();
+      keys[0] = random_key();
+      keys[1] = random_key();
+      put_line(onchip_line(5), leaf_line(keys[0], random_value()));
+      void'(allocate(1, 1'b1, leaf));
+      put_line(leaf, leaf_line(keys[1], random_value()));
+      load_image();
+      configure({KIND_LEAF, leaf}, region, all_lanes);
+      result_rate = 100;
+      lookup_rate = 100;
+      ar_ready_rate = 100;
+      r_valid_rate = 100;
+      axi_latency_min = 1;
+      axi_latency_max = 4;
+
+      // off-chip lookups, pending with their reads held back
+      ar_block = 1'b1;
+      for (int i = 0; i < 20; i++)
+        lookup_queue.push_back('{forced: 1'b1, tag: 8'(200 + i), key: keys[1]});
+      while (lookup_queue.size() > 0 || lookup_valid)
+        @(negedge clk);
+      set_root({KIND_LEAF, onchip_line(5)});
+
+      // on-chip stream at one lookup per cycle, then the reads go
+      for (int i = 0; i < 3000; i++)
+        offer(keys[0]);
+      cycles(100);
+      ar_block = 1'b0;
+      start = cycle;
+      first = accepted;
+      while (lookup_queue.size() > 0 && tag_busy[219:200] != '0)
+        @(negedge clk);
+      if (tag_busy[219:200] != '0)
+        fail($sformatf("%0d off-chip lookups still waiting after %0d on-chip lookups were accepted", $countones(tag_busy[219:200]), accepted - first));
+      else
+        $display("store read port: 20 off-chip lookups returned %0d cycles into a stream, with %0d lookups accepted meanwhile", cycle - start, accepted - first);
+      wait_idle("store read port");
+      axi_defaults();
     endtask
 
     // context numbers: lowest free first, seen as axi_arid, and lookup_ready while one is free
@@ -1000,8 +1055,7 @@
         /*verilator unroll_disable*/
         offer_random(800);
         cycles(200 + random_below(600));
-        if (axi_outstanding == '0)
-          cycles(300);
+        wait_reads("mid-traffic core reset");
         lookup_queue.delete();
         core_reset(CORE_RESET_MIN + random_below(30));
         clear_counts();
@@ -1050,6 +1104,7 @@
         /*verilator unroll_disable*/
         offer_random(1500);
         cycles(300 + random_below(300));
+        wait_reads("ring reset");
 
         // a reset in the middle of a write frame
         fork
@@ -1101,6 +1156,7 @@
       // minimum core reset, minimum ring reset, both together, from a random state
       offer_random(800);
       cycles(random_below(800));
+      wait_reads("minimum core reset");
       lookup_queue.delete();
       core_reset(CORE_RESET_MIN);
       clear_counts();
@@ -1110,6 +1166,7 @@
 
       offer_random(800);
       cycles(random_below(800));
+      wait_reads("minimum ring reset");
       ring_reset(RING_RESET_MIN);
       ring_after_reset();
       ring_expect(REG_ROOT, 32'h0, "minimum ring reset");
@@ -1120,6 +1177,7 @@
         /*verilator unroll_disable*/
         offer_random(800);
         cycles(random_below(800));
+        wait_reads("both resets");
         lookup_queue.delete();
         fork
           core_reset(CORE_RESET_MIN);
