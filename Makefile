@@ -30,7 +30,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 OPENROAD := openroad -no_init -no_splash -exit
 STAGE_ENV = BUILD_DIR=$(BUILD_PATH) PROJECT_ROOT=$(CURDIR) DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT)
 
-.PHONY: all synth floorplan place stitch cts repair groute route eco picture check-sdc check-floorplan check-grid early ci ci-flow clean FORCE
+.PHONY: all synth floorplan place stitch cts repair groute route eco picture check-x check-vt check-util check-banks check-final-floorplan bench-lanes check-sdc check-floorplan check-grid early ci ci-flow clean FORCE
 
 all: place
 
@@ -141,6 +141,37 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.odb scripts/layout_picture.py
 	mkdir -p runs
 	cp $@ runs/art_top_place.png
 
+# own checks of the sign-off run
+# The netlist checks take the final netlist, and the utilization check the placed database, since
+# the cell area grows after placement.
+CHECKS := $(BUILD_PATH)/checks
+
+check-x: $(BUILD)/final.v
+	mkdir -p $(CHECKS) $(LOGS)
+	python3 scripts/xcheck.py --rtl --out $(CHECKS) 2>&1 | tee $(LOGS)/check_x_rtl.log
+	python3 scripts/xcheck.py $(BUILD)/final.v --out $(CHECKS) 2>&1 | tee $(LOGS)/check_x.log
+
+check-vt: $(BUILD)/final.odb
+	mkdir -p $(LOGS)
+	python3 scripts/vt_share.py $(BUILD)/final.odb 2>&1 | tee $(LOGS)/check_vt.log
+
+check-util: $(BUILD)/3_place.odb
+	mkdir -p $(LOGS)
+	python3 scripts/utilization.py $(BUILD)/3_place.odb 2>&1 | tee $(LOGS)/check_util.log
+
+check-banks: $(BUILD)/final.v
+	mkdir -p $(CHECKS) $(LOGS)
+	python3 scripts/bank_figures.py $(BUILD)/final.v --out $(CHECKS) --jobs $(NUM_CORES) \
+	  --table $(CHECKS)/bank_figures.rst 2>&1 | tee $(LOGS)/check_banks.log
+
+check-final-floorplan: $(BUILD)/final.odb
+	python3 scripts/check_floorplan.py --routed $(BUILD)/final.odb 2>&1 | tee $(LOGS)/check_final_floorplan.log
+
+# lane counts other than the built one, outside the sign-off bench
+bench-lanes:
+	scripts/bench_lanes.sh 4 fairness
+	scripts/bench_lanes.sh 5 fairness
+
 # checks
 check-sdc: $(BUILD)/3_place.odb
 	for mode in func shift; do \
@@ -161,7 +192,7 @@ ci-flow: place
 	$(MAKE) --no-print-directory -k -j 4 check-sdc check-floorplan check-grid early
 
 ci:
-	signoff run signoff/art_top.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/art_top.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) ci-flow
 
 clean:

@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Hold a placed art_top database to the floorplan and scan targets.
 
-Usage: check_floorplan.py [--freeze] DATABASE.odb
+Usage: check_floorplan.py [--freeze | --routed] DATABASE.odb
+
+The utilization target holds at placement. On a routed database, where the clock tree and the
+repairs have added cells, the figure is printed and not held to the target.
 
 Runs under OpenROAD's Python (it starts it if plain python3 runs it) and exits with 1 on any miss.
 """
@@ -64,6 +67,7 @@ def box(rect):
 
 arguments = [a for a in sys.argv[1:] if not a.startswith("--")]
 freeze = "--freeze" in sys.argv
+routed = "--routed" in sys.argv
 if len(arguments) != 1:
     sys.exit(__doc__)
 if not os.path.exists(arguments[0]):
@@ -153,9 +157,9 @@ areas = utilization.measure(block)
 free_area = areas["free_area_um2"]
 used = areas["cell_area_um2"] / free_area if free_area > 0 else 0.0
 print(f"utilization {used:.3f} of {free_area:.0f} um2 that macros and halos leave free")
-if used > UTILIZATION + UTILIZATION_TOLERANCE:
+if not routed and used > UTILIZATION + UTILIZATION_TOLERANCE:
     fail(f"utilization: {used:.3f} is above the target of {UTILIZATION}")
-if used < UTILIZATION - UTILIZATION_TOLERANCE:
+if not routed and used < UTILIZATION - UTILIZATION_TOLERANCE:
     message = f"utilization: {used:.3f} is below the target of {UTILIZATION}, so the outline is larger than needed"
     if freeze:
         fail(message)
