@@ -30,7 +30,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 OPENROAD := openroad -no_init -no_splash -exit
 STAGE_ENV = BUILD_DIR=$(BUILD_PATH) PROJECT_ROOT=$(CURDIR) DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT)
 
-.PHONY: all synth floorplan place stitch cts repair groute route eco picture check-x check-vt check-util check-banks check-final-floorplan bench-lanes check-sdc check-floorplan check-grid early ci ci-flow clean FORCE
+.PHONY: all synth floorplan place stitch cts repair groute route eco picture check-scan check-x check-vt check-util check-banks check-final-floorplan bench-lanes check-sdc check-floorplan check-grid early ci ci-flow clean FORCE
 
 all: place
 
@@ -41,7 +41,7 @@ STAGE_SOURCES_floorplan := flow/floorplan.tcl flow/stage.tcl $(SDC)
 STAGE_SOURCES_scan := flow/scan.tcl flow/stage.tcl
 STAGE_SOURCES_pdn := flow/pdn.tcl flow/stage.tcl
 STAGE_SOURCES_place := flow/place.tcl flow/stage.tcl $(SDC)
-STAGE_SOURCES_stitch := flow/stitch.tcl flow/stage.tcl
+STAGE_SOURCES_stitch := flow/stitch.tcl flow/stage.tcl constraints/art_top.shift.sdc
 STAGE_SOURCES_cts := flow/cts.tcl flow/stage.tcl $(SDC)
 STAGE_SOURCES_repair := flow/repair.tcl flow/stage.tcl $(SDC)
 STAGE_SOURCES_eco := flow/eco.tcl flow/stage.tcl $(SDC)
@@ -166,6 +166,12 @@ check-banks: $(BUILD)/final.v
 
 check-final-floorplan: $(BUILD)/final.odb
 	python3 scripts/check_floorplan.py --routed $(BUILD)/final.odb 2>&1 | tee $(LOGS)/check_final_floorplan.log
+
+# scan shift simulation through every chain of the final netlist
+check-scan: $(BUILD)/final.v
+	mkdir -p $(LOGS)
+	python3 scripts/scan_shift.py $(BUILD)/final.v --chains $(BUILD)/scan_chains.txt --vars $(BUILD)/vars.tcl \
+	  --work $(BUILD_PATH)/scan_shift --jobs $(NUM_CORES) 2>&1 | tee $(LOGS)/check_scan.log
 
 # lane counts other than the built one, outside the sign-off bench
 bench-lanes:

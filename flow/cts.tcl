@@ -36,9 +36,11 @@ puts "cts: [llength $macro_clocks] macro clock pins held off the tree"
 # clock trees
 # LVT buffers give the tree its speed. The sinks are clustered so that the leaves stay short
 # under the dense register rows of the lanes.
+# The builder's double-spacing rule on the upper nets is left off: at the inner corner the global
+# router gave it up net by net, restarting each time, and never converged.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -balance_levels
+  -sink_clustering_enable -balance_levels -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -22,12 +22,16 @@ repair_clock_nets
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_passes 10
 
-# The memories need about 50 ps of hold on every input. The kit's hold buffers are barred in
-# general as weak drivers, and are allowed here for hold alone, where one replaces three buffers.
+# hold
+# The kit's delay cells are barred in general as weak drivers, and are allowed here for hold alone,
+# where one replaces about three buffers. The first round stopped short on a few shift paths into
+# free-running flops that sit among gated ones, so a second round runs on the legal placement.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 15 -max_utilization 70
+detailed_placement -max_displacement {100 100}
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 10 -max_utilization 70
 set_dont_use $::env(DONT_USE_CELLS)
-
 detailed_placement -max_displacement {100 100}
 check_placement -verbose
 global_connect
