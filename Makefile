@@ -6,6 +6,7 @@ NUM_CORES ?= 4
 SYNTH_CORES ?= $(NUM_CORES)
 PLACE_CORES ?= $(NUM_CORES)
 SIGNOFF_JOBS ?= 4
+ROUTE_ITERATIONS ?= 64
 
 # outline, in um, from scripts/outline.py with the placed cell area
 DIE_WIDTH ?= 336.150
@@ -30,7 +31,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 OPENROAD := openroad -no_init -no_splash -exit
 STAGE_ENV = BUILD_DIR=$(BUILD_PATH) PROJECT_ROOT=$(CURDIR) DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT)
 
-.PHONY: all synth floorplan place stitch cts repair groute route eco picture check-scan check-x check-vt check-util check-banks check-final-floorplan bench-lanes check-sdc check-floorplan check-grid early ci ci-flow clean FORCE
+.PHONY: all synth floorplan place stitch cts repair groute route eco final gds views final-picture signoff picture check-scan check-x check-vt check-util check-banks check-final-floorplan bench-lanes check-sdc check-floorplan check-grid early ci ci-flow clean FORCE
 
 all: place
 
@@ -45,6 +46,10 @@ STAGE_SOURCES_stitch := flow/stitch.tcl flow/stage.tcl constraints/art_top.shift
 STAGE_SOURCES_cts := flow/cts.tcl flow/stage.tcl $(SDC)
 STAGE_SOURCES_repair := flow/repair.tcl flow/stage.tcl $(SDC)
 STAGE_SOURCES_eco := flow/eco.tcl flow/stage.tcl $(SDC)
+STAGE_SOURCES_final := flow/final.tcl flow/stage.tcl
+STAGE_SOURCES_gds := flow/gds.py
+STAGE_SOURCES_views := flow/views.tcl flow/stage.tcl $(SDC)
+STAGE_SOURCES_model := flow/timing_model.tcl flow/stage.tcl
 STAGE_SOURCES_groute := flow/groute.tcl flow/stage.tcl $(SDC)
 STAGE_SOURCES_route := flow/droute.tcl flow/stage.tcl
 
@@ -125,13 +130,13 @@ $(BUILD)/5_1_groute.odb: $(BUILD)/4_2_repair.odb $(BUILD)/digest/groute
 route: $(BUILD)/5_2_route.odb
 
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_groute.odb $(BUILD)/digest/route
-	$(STAGE_ENV) ROUTE_THREADS=$(NUM_CORES) $(OPENROAD) -threads $(NUM_CORES) flow/droute.tcl 2>&1 | tee $(LOGS)/5_2_route.log
+	$(STAGE_ENV) ROUTE_THREADS=$(NUM_CORES) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) -threads $(NUM_CORES) flow/droute.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
 # extracted timing and the last repairs on the routed database
 eco: $(BUILD)/5_3_eco.odb
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/digest/eco
-	$(STAGE_ENV) ROUTE_THREADS=$(NUM_CORES) $(OPENROAD) -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+	$(STAGE_ENV) ROUTE_THREADS=$(NUM_CORES) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
 
 # layout picture, also kept with the run records
 picture: $(BUILD)/3_place.png
@@ -140,6 +145,54 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.odb scripts/layout_picture.py
 	python3 scripts/layout_picture.py $(BUILD)/3_place.odb $@ 2>&1 | tee $(LOGS)/3_picture.log
 	mkdir -p runs
 	cp $@ runs/art_top_place.png
+
+# final database: fill, netlists and the DEF for streaming
+final: $(BUILD)/final.odb
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_supplies.v &: $(BUILD)/5_3_eco.odb $(BUILD)/digest/final
+	$(STAGE_ENV) $(OPENROAD) -threads $(NUM_CORES) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+
+# GDS, with the cells' layouts from the platform and the memories as its empty views
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/vars.tcl $(BUILD)/digest/gds
+	$(STAGE_ENV) python3 flow/gds.py 2>&1 | tee $(LOGS)/6_gds.log
+
+# hand-off views: abstract, parasitics and constraints, then one timing model a corner
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+
+views: $(VIEWS)/art_top.lef $(VIEWS)/art_top.spef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/art_top_$(corner).lib) \
+	$(VIEWS)/art_top.gds $(VIEWS)/art_top.v $(VIEWS)/art_top_supplies.v
+
+$(VIEWS)/art_top.lef $(VIEWS)/art_top.spef $(BUILD)/timing_model.sdc &: $(BUILD)/final.odb $(BUILD)/digest/views
+	$(STAGE_ENV) $(OPENROAD) -threads $(NUM_CORES) flow/views.tcl 2>&1 | tee $(LOGS)/6_views.log
+
+$(VIEWS)/art_top_%.lib: $(VIEWS)/art_top.spef $(BUILD)/timing_model.sdc $(BUILD)/digest/model
+	$(STAGE_ENV) VIEW_CORNER=$* $(OPENROAD) -threads $(NUM_CORES) flow/timing_model.tcl 2>&1 | tee $(LOGS)/6_timing_model_$*.log
+
+$(VIEWS)/art_top.gds: $(BUILD)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/art_top.v: $(BUILD)/final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/art_top_supplies.v: $(BUILD)/final_supplies.v
+	mkdir -p $(@D)
+	cp $< $@
+
+# layout picture of the final database
+final-picture: $(BUILD)/final.png
+
+$(BUILD)/final.png: $(BUILD)/final.odb scripts/layout_picture.py
+	python3 scripts/layout_picture.py $< $@ 2>&1 | tee $(LOGS)/6_picture.log
+
+# sign-off: the installed command on the final layout, then the project's own checks
+signoff: $(BUILD)/final.gds views
+	signoff run signoff/art_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/art_top 2>&1 | tee $(LOGS)/signoff.log
+	$(MAKE) --no-print-directory -k check-scan check-x check-vt check-util check-banks check-final-floorplan
 
 # own checks of the sign-off run
 # The netlist checks take the final netlist, and the utilization check the placed database, since

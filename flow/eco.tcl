@@ -30,7 +30,21 @@ report_slack eco
 # scan enable is left free, as in the earlier repairs.
 set setup_misses [expr {[worst_slack -corner slow -max] < 0.0}]
 set hold_misses [expr {[worst_slack -corner fast -min] < 0.0 || [worst_slack -corner slow -min] < 0.0}]
-if {$setup_misses || $hold_misses} {
+
+# A round runs only on a clean route. While the router still lists violations, another detailed
+# route would only move them, so the round waits for the route to close.
+set markers 0
+set drc [open $reports/5_2_route_drc.rpt]
+foreach line [split [read $drc] "\n"] {
+  if {[string match "violation type:*" $line]} {
+    incr markers
+  }
+}
+close $drc
+puts "eco: the route has $markers violations"
+if {$markers} {
+  puts "eco: no repair round while the route has violations"
+} elseif {$setup_misses || $hold_misses} {
   unset_case_analysis [get_ports scan_en]
   set block [ord::get_db_block]
   set before {}
@@ -78,7 +92,8 @@ if {$setup_misses || $hold_misses} {
   puts "eco: [dict size $touched] nets routed again"
   global_route -end_incremental
   set_thread_count $::env(ROUTE_THREADS)
-  detailed_route -output_drc $reports/5_3_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  detailed_route -output_drc $reports/5_3_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
   global_connect
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   report_slack eco

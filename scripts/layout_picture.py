@@ -45,7 +45,7 @@ top.shapes(outline_layer).insert(kdb.Polygon([kdb.Point(p.getX(), p.getY()) for 
 
 for inst in block.getInsts():
     master = inst.getMaster()
-    if master.getType() == "CORE_WELLTAP":
+    if master.getType() in ("CORE_WELLTAP", "CORE_SPACER"):
         continue
     box = inst.getBBox()
     shape = kdb.Box(box.xMin(), box.yMin(), box.xMax(), box.yMax())
