@@ -8,9 +8,9 @@ PLACE_CORES ?= $(NUM_CORES)
 SIGNOFF_JOBS ?= 4
 ROUTE_ITERATIONS ?= 64
 
-# outline, in um, from scripts/outline.py with the placed cell area
-DIE_WIDTH ?= 336.150
-DIE_HEIGHT ?= 224.10
+# freeze outline, in um, from scripts/outline.py with the cell area placed at RTL freeze
+DIE_WIDTH ?= 335.772
+DIE_HEIGHT ?= 223.83
 
 BUILD ?= build/art_top
 BUILD_PATH := $(abspath $(BUILD))

@@ -12,9 +12,8 @@ set_wire_rc -clock -layer M5
 # global route
 # Signals route on M2 to M7 and the clock on M4 to M7. M2 and M3 keep a quarter and a fifth of
 # their tracks for the detailed router's pin access, and the upper layers a tenth. With a quarter
-# on every layer the horizontal layers overflowed by some 6,600 GCells at the inner corner, and
-# with these figures by about 900 over the whole die. M3 stays overflowed by about 3,700 single
-# GCells across the logic region whatever it keeps, which the detailed router is left to resolve.
+# on every layer, three congestion iterations left 11,259 GCells over capacity, with these
+# figures 4,712, and ten iterations bring that to about 200.
 set_routing_layers -signal M2-M7 -clock M4-M7
 foreach {layer adjustment} {M2 0.25 M3 0.20 M4 0.15 M5 0.10 M6 0.10 M7 0.10} {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -33,10 +33,10 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
 # memories
 # Their supply pins are M4 stripes, which the M9 straps reach by stacks as well.
 define_pdn_grid -name node_store -voltage_domains CORE -macro -cells fakeram_256x128 \
-  -orient {R0 MY} -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
+  -orient {R0 MY MX R180} -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
 add_pdn_connect -grid node_store -layers {M4 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name context_store -voltage_domains CORE -macro -cells fakeregfile_64x64 \
-  -orient {R0 MY} -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
+  -orient {R0 MY MX R180} -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
 add_pdn_connect -grid context_store -layers {M4 M9} -cut_pitch {0.114 0.114}
 
 pdngen
