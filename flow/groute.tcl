@@ -39,8 +39,15 @@ close $table
 # scan enable free as at the clock tree.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
-global_route -start_incremental
+
+# Slew is repaired outside the router's incremental mode, which would route each of its changes
+# again at once and had not finished a third of the nets after half an hour.
 repair_design
+global_route -start_incremental
+detailed_placement -max_displacement {100 100}
+global_route -end_incremental -congestion_report_file $reports/5_1_groute_design.rpt
+
+global_route -start_incremental
 repair_timing -setup -repair_tns 100 -max_passes 10
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -max_utilization 70
