@@ -157,8 +157,8 @@ whether the RTL already handled it.
        10 registers, so the contexts that meet on a turn are served in rotation, and each wins
        within ``LANES`` turns, node writes aside. The earlier RTL had one pointer, and at 4 lanes
        a lookup took 5,376 cycles in ``+test=bank``.
-     - ``+test=review``, and ``+test=bank`` in a 4-lane build, whose longest lookup must stay
-       within 384 cycles.
+     - ``+test=review``, and ``make bench-lanes``, which runs the same fairness test in 4-lane
+       and 5-lane builds of the RTL.
    * - DR-14
      - Firmware replaces a node16 root by a node48. It writes the copy, then ``ROOT`` through the
        ring, and the new value reaches the core tens of ``clk`` cycles later. Lookups accepted in
@@ -200,9 +200,9 @@ whether the RTL already handled it.
        place in the frame, which can write a wrong register.
      - high
      - The ring links are valid and ready links, with ``ring_in_ready`` and ``ring_out_ready``.
-       ``ring_in_ready`` is a register, low while the ring domain is in reset and while the skid
-       register behind the output register is full, and a held-off byte keeps its place in the
-       frame. The earlier RTL had no ready.
+       ``ring_in_ready`` comes from a register and the synchronized reset, and is low while the
+       ring domain is in reset and while the skid register behind the output register is full. A
+       held-off byte keeps its place in the frame. The earlier RTL had no ready.
      - ``+test=review``: the first byte of a write offered in the first cycle after
        ``ring_rst_n`` rises and held until taken, then read back.
    * - DR-18

@@ -17,6 +17,9 @@ given in the interface specification. ``LANES`` may be 3 to 5. It is fixed at th
 to the value whose cell count lies nearest 50,000, which is 3 (the run record Trial synthesis and
 the lane count). Figures below that depend on the lane count are given for 3 lanes.
 
+The RTL is frozen at commit 75e91ed. From then on an RTL change needs a reason from a report, a
+review or a failing test, and the commit that makes it names that reason.
+
 Units
 =====
 
@@ -805,15 +808,35 @@ a valid bit that is. The node-write path is the one exception. It drains instead
 Scan and test
 =============
 
-Scan is full. About 19,000 flip-flops become ``SDFH`` scan cells, stitched into 16 chains after
-placement by the project's own script, which orders each chain by placement. One chain holds the
-``ring_clk`` domain and the other 15 the ``clk`` domain, so no chain crosses between clocks. The
-SRAM macros are not on a chain.
+Scan is full. Every flip-flop becomes an ``SDFH`` scan cell, and the cells are stitched into 16
+chains after placement by ``flow/stitch.tcl``, which orders each chain by placement. Chain 15
+holds the ``ring_clk`` domain and chains 0 to 14 the ``clk`` domain, so no chain crosses between
+clocks. The ``clk`` flip-flops are cut into 15 regions of equal count, and each chain snakes
+through one region. The first stage of each synchronizer is stitched straight into its second
+stage, so no chain ends on it. The SRAM macros are not on a chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - chains
+     - clock
+     - flip-flops
+   * - 0 to 14
+     - ``clk``
+     - 1,428 or 1,429 each, 21,425 in all
+   * - 15
+     - ``ring_clk``
+     - 358
+
+``SDFH`` has only an inverted output, so each stage inverts, and a chain of odd length gives the
+complement of its input. The counts are those of the first full pass.
 
 In shift mode ``scan_en`` and ``test_mode`` are high and both clocks run at 10 ns. ``test_mode``
 opens every clock gate through its test enable and bypasses both reset synchronizers, so that
-the resets are controlled from the pins. ``test_mode`` is low in functional mode. Until the chains
-are stitched the RTL ties ``scan_out`` low, and ``scan_en`` and ``scan_in`` drive nothing.
+the resets are controlled from the pins. ``test_mode`` is low in functional mode. The RTL ties
+``scan_out`` low and leaves ``scan_en`` and ``scan_in`` unconnected, and the stitching replaces
+both.
 
 Floorplan
 =========
@@ -928,6 +951,32 @@ rounded up to the placement grid. The north row needs 0.6\ *W* >= 188 um, so *W*
 and the corridor needs *H* − 2 × 84 um >= 20 um, so *H* >= 188 um. The first holds for
 *A*\ :sub:`cells` of about 11,020 um² or more. If the outline from 52% is too small for either
 bound, the floorplan is redesigned, and the utilization is not changed.
+
+The frozen RTL placed at 13,120.2 um² of cells in the earlier outline of 336.150 × 224.10 um,
+for which ``scripts/outline.py`` gives the freeze outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - value
+   * - die width
+     - 335.772 um
+   * - die height
+     - 223.83 um
+   * - die area of the L (0.82 *WH*)
+     - 61,628 um²
+   * - free area at 52%
+     - 25,289 um²
+   * - end of the north row, and start of the notch
+     - 189.00 um, 200.38 um
+   * - corridor where the rows overlap
+     - 53.67 um high over 42.23 um
+
+Both bank rows and the corridor fit, so the floorplan stands as designed. Placed in the freeze
+outline, the cells take 13,113.7 um², 51.9% of the free area as ``scripts/utilization.py``
+measures it (the record of the first full pass).
 
 Budgets
 =======
