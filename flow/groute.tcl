@@ -34,31 +34,16 @@ foreach line [split $routing "\n"] {
 }
 close $table
 
-# repair on routed wires
-# The router's wires replace the placement estimate, so both corners are repaired again, with the
-# scan enable free as at the clock tree.
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -global_routing
-
-# Slew is repaired outside the router's incremental mode, which would route each of its changes
-# again at once and had not finished a third of the nets after half an hour.
-repair_design
-global_route -start_incremental
-detailed_placement -max_displacement {100 100}
-global_route -end_incremental -congestion_report_file $reports/5_1_groute_design.rpt
-
-global_route -start_incremental
-repair_timing -setup -repair_tns 100 -max_passes 10
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 10 -max_utilization 70
-set_dont_use $::env(DONT_USE_CELLS)
-detailed_placement -max_displacement {100 100}
-global_route -end_incremental -congestion_report_file $reports/5_1_groute_incremental.rpt
-check_placement -verbose
-global_connect
+# No repair runs on the router's wires. Estimated from them, every repair change routes the
+# changed nets again and counts the overflow of the whole grid, so repair_design had not passed
+# its first report line on 95,806 nets after 30 minutes, inside the incremental mode or out.
+# Timing is repaired at the clock tree on placement estimates, and again on extracted wires in
+# the ECO stage.
 save_stage 5_1_groute
 
 # timing on global-route parasitics
+# The scan enable is left free, as at the clock tree.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
   puts [format "groute: %s setup %.3f ns, hold %.3f ns" $corner \
