@@ -8,12 +8,12 @@ read_db $build/5_1_groute.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 set reports $build/reports
 file mkdir $reports
+
 # The Makefile bounds the router's repair iterations, 64 by default, so that a first pass can end
 # with the violations still listed.
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $reports/5_2_route_drc.rpt \
   -output_maze $reports/5_2_route_maze.log \
-  -bottom_routing_layer M2 -top_routing_layer M7 \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 check_antennas -report_file $reports/5_2_route_antenna.rpt
 save_stage 5_2_route

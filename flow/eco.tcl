@@ -92,7 +92,7 @@ if {$markers} {
   puts "eco: [dict size $touched] nets routed again"
   global_route -end_incremental
   set_thread_count $::env(ROUTE_THREADS)
-  detailed_route -output_drc $reports/5_3_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  detailed_route -output_drc $reports/5_3_eco_drc.rpt \
     -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
   global_connect
   extract_parasitics -ext_model_file $::env(RCX_RULES)
