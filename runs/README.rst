@@ -3,7 +3,9 @@ Runs
 
 One row for each run that decided something. Slack is at the SS corner in functional mode, with
 the SDC's derates and uncertainty. Until the clock tree is built the clocks are ideal, and
-parasitics are the placer's estimates. Every timing figure rests on the abstract SRAM models, so
+parasitics are the placer's estimates. From the clock tree on, the hold column is the worse of
+SS and FF. The first full pass gives the slack on the global router's wires, and the stopped
+pass that after the clock-tree repair. Every timing figure rests on the abstract SRAM models, so
 it is an estimate. A dash means that the run did not reach the stage that gives the figure.
 
 .. list-table::
@@ -47,8 +49,39 @@ it is an estimate. A dash means that the run did not reach the stage that gives 
      - -
      - 13,204.5
 
+   * - Clock tree and hold, trial netlist, north row mirrored
+     - e7c733b
+     - clock tree repair
+     - +0.017
+     - -
+     - -0.009
+     - -
+     - -
+     - -
+   * - Pass stopped at global route (north macros unpowered)
+     - a8ac274
+     - global route
+     - -0.002
+     - -
+     - +0.010
+     - 193
+     - -
+     - -
+   * - First full pass, freeze outline
+     - 8a16a51
+     - detailed route, running
+     - -0.073
+     - -
+     - -0.037
+     - 261
+     - -
+     - 15,252.9
+
 Records
 -------
 
 * `Trial synthesis and the lane count <synthesis_lanes.rst>`_
 * `Trial placement <placement_trial.rst>`_
+* `Bank mouths and routing reserves <global_route.rst>`_
+* `Clock tree and hold <clock_tree.rst>`_
+* `First full pass <first_pass.rst>`_
