@@ -69,7 +69,7 @@ it is an estimate. A dash means that the run did not reach the stage that gives 
      - -
    * - First full pass, freeze outline
      - 8a16a51
-     - detailed route, running
+     - detailed route, first iteration
      - -0.073
      - -
      - -0.037

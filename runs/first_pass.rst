@@ -57,6 +57,18 @@ Stages
     groute: fast setup 0.180 ns, hold -0.037 ns
     Total          7290868       2501216           34.31%             9 /  9 / 261
 
+The detailed router's first pass over the whole die took 27.5 minutes on 14 threads and left
+123,273 violations, most of them end-of-line keep-outs and shorts on M2 and M3, for the repair
+iterations to work down::
+
+    [INFO DRT-0199]   Number of violations = 123273.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    EOL                  0   3980      0   2300      0   1971      0    793      0    240      0    121
+    Metal Spacing      448   2233      0   4748      0   1445      0   1974      0   3533      0    506
+    Short                0   8655    542  18607    303   3892    172   1347     34   1668    367    620
+    eolKeepOut           0  18288      0   5747      0  10701      0   3165      0   1731      0    429
+    [INFO DRT-0267] cpu time = 05:54:06, elapsed time = 00:27:34, memory = 17811.86 (MB), peak = 19185.94 (MB)
+
 Faults found on the way
 -----------------------
 
@@ -103,8 +115,9 @@ wires.
 Not run or unchecked
 --------------------
 
-* Detailed routing was running when this record was written, bounded at two repair
-  iterations. The ECO stage repairs only on a clean route, so it will report and not repair.
+* Detailed routing was in its first repair iteration when this record was written, bounded at
+  two. With violations left, the ECO stage will report and not repair. How far the repair
+  iterations bring the 123,273 violations down is not known yet.
 * ``signoff run`` on the final layout, the GDS, the hand-off views and the project's own
   checks on the final netlist (scan shift, four-state reset, bank figures, final floorplan
   and SLVT share) have not run on this pass. The scan shift simulation passed on the base
