@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                          # ceiling: twice the planned 50,000 instances
+cells = 100000                          # ceiling for the synthesized netlist; the frozen RTL maps to about 71,000
 
 [limits]
 ir_drop_pct = 3.0
@@ -55,6 +55,13 @@ modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
+# The chain ends are functional flops, so the scan ports toggle in functional mode as well.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
@@ -86,3 +93,9 @@ max = 6
 [[goal]]
 figure = "bench_bank_bandwidth_min_x1000"
 min = 1000
+
+# outline, fixed at RTL freeze: the bounding box of the 335.772 x 223.83 um L
+
+[[goal]]
+figure = "die_area_um2"
+max = 75156
