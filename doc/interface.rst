@@ -217,7 +217,7 @@ Configuration ring
      - out
      - 1
      - ``ring_clk``
-     - A byte is offered to the next node. Low while the ring domain is in reset.
+     - A byte is offered to the next node. See Resets for its value in a ring reset.
    * - ``ring_out_ready``
      - in
      - 1
@@ -293,7 +293,8 @@ Test
      - out
      - 16
      - per chain
-     - Scan chain outputs. Tied low until the chains are stitched.
+     - Scan chain outputs. The RTL ties them low. In the scan-inserted netlist each is driven by
+       the last flip-flop of its chain, in every mode.
 
 Handshakes
 ==========
@@ -304,7 +305,8 @@ takes place at a rising edge of ``clk`` at which valid and ready are both high.
 * The engine's ready outputs (``lookup_ready``, ``node_wr_ready``, ``axi_rready``) never depend on
   the valid input of their channel in the same cycle.
 * Once the engine raises ``result_valid`` or ``axi_arvalid``, it holds the signal and its payload
-  unchanged until the transfer. ``axi_arvalid`` does not wait for ``axi_arready``.
+  unchanged until the transfer, unless a core reset withdraws it as given in Resets.
+  ``axi_arvalid`` does not wait for ``axi_arready``.
 * The engine takes nothing from an input channel without a transfer, so the host may change or
   withdraw a lookup or node write that has not been taken. The AXI4 fabric follows AXI4.
 * ``result_ready`` may depend on ``result_valid``.
@@ -368,7 +370,10 @@ take their default values, which the fabric ties at its side.
      - Absent.
 
 ``axi_arid`` is the context number, and each context has at most one read outstanding, so up to
-64 reads can be outstanding and no two share an ID. The rules for returned beats follow.
+64 reads can be outstanding and no two share an ID. The order in which the engine issues the
+reads of waiting contexts is free. Bits [39:34] of a read address are ``AXI_HIGH`` as the core
+holds it when the read is issued, which can be later than the moment the lookup went off-chip.
+The rules for returned beats follow.
 
 * Beats for different reads may arrive in any order. Each is matched to its context by
   ``axi_rid``.
@@ -376,7 +381,8 @@ take their default values, which the fabric ties at its side.
   ends the lookup with BUS_ERROR. It is counted in ``BUS_ERROR_COUNT``.
 * A beat whose ``axi_rid`` has no read outstanding is taken, dropped, and counted in
   ``STALE_COUNT``. It has no other effect. An extra beat of a read answered with more than one
-  beat is dropped in this way.
+  beat is dropped in this way, and so is a beat of a read that was issued before a core reset
+  (Hustlewalk-ART design review, DR-3).
 * ``axi_rready`` is low while the fetch buffer is full, whatever the beat.
 
 Configuration ring
@@ -533,53 +539,138 @@ and they change in the core at one ``clk`` edge.
 Requests that meet
 ==================
 
+Requests can meet on one line, bank, queue or port. The tables below give the outcome of each
+case, or state that the order is free. Where a case of the Hustlewalk-ART design review settled
+the outcome, the last column names it.
+
+Node store
+----------
+
 .. list-table::
    :header-rows: 1
-   :widths: 32 68
+   :widths: 28 62 10
 
    * - case
      - outcome
-   * - A node write and lookup reads on one bank in one cycle
-     - The write wins the bank. Each losing read is issued again on its lane's next turn and
-       returns the line as it is then. Only the lookup's latency changes.
-   * - A node write and a lookup read of one line
+     - review
+   * - Two or more lanes read one bank in one cycle
+     - The bank serves one lane, in round robin among the lanes that ask, with a separate rotation
+       for each of the 10 turns of the lane loop. Every other lane gets no line and reads again on
+       its next turn, exactly 10 cycles later. A context that keeps asking wins within ``LANES``
+       of its turns, not counting turns taken by node writes. Results are unchanged.
+     - DR-13
+   * - A node write and lane reads on one bank in one cycle
+     - The write wins, and every read of that bank in that cycle reads again on its next turn. The
+       rotation of that turn stays as it was. Node writes to one bank in consecutive cycles hold
+       off its reads for as long as they last. Results are unchanged.
+     -
+   * - A node write and a lookup on one line
      - A lookup accepted at or after the edge that accepts the write sees the new line. A lookup
-       accepted earlier sees the old line or the new one, each whole.
+       accepted earlier sees the old line or the new one, each whole, because both halves of a
+       line are written at one edge and read at one edge.
+     - DR-7
    * - Two node writes to one line
      - Writes take effect in the order in which they are accepted, so the later one stays.
-   * - Two lanes on one bank in one cycle
-     - The bank serves one lane, in round robin among the lanes that ask, with a separate
-       rotation for each of the 10 turns of the lane loop. The others read again on their next
-       turn. A context that keeps asking wins within ``LANES`` turns, not counting node writes.
-       Results are unchanged.
-   * - Several lanes sending contexts off-chip in one cycle
-     - The contexts wait in the write-back queue and are written into the context store one per
-       cycle. Each context's read is issued only after its own entry is in the store, so every
-       AXI4 read carries that context's own line address.
-   * - Several lanes with results in one cycle
-     - Each lane has a result queue of two entries, and the queues merge onto the result port
-       one result per cycle in round robin. The order of results is free.
-   * - Off-chip beats out of order
-     - Allowed. Each beat is matched by ``axi_rid``.
-   * - A read beat with no read outstanding
-     - Taken, dropped and counted in ``STALE_COUNT``.
+     -
+   * - A node write and a lookup that waits for an off-chip line
+     - They meet on no resource. A node write changes only on-chip lines, and a returned line
+       reaches its lane from the fetch buffer without a bank read. Once the line has returned,
+       each later on-chip read of the lookup sees every node write accepted at or before the
+       edge that took the beat. A write to a line that the walk has already read does not change
+       that walk. The engine does not order node writes against writes that reach off-chip
+       memory through the fabric.
+     - DR-1
+   * - One lane reads two banks in consecutive cycles, in one row or in both rows
+     - Every bank returns its line exactly 6 cycles after ``REQ``, so each line reaches ``OPD`` in
+       a cycle of its own, and each merge masks the data of every bank that holds no line for the
+       lane. Each line arrives whole and unmixed.
+     - DR-5
+
+Contexts and results
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 62 10
+
+   * - case
+     - outcome
+     - review
+   * - Returned off-chip contexts and new lookups wait for dispatch
+     - Returned contexts are read from the context store and dispatched first. One context enters
+       the lanes per cycle, to one lane, in rotating priority among the lanes that can take it.
+       Which lane carries a lookup is free.
+     - DR-1
+   * - Write-backs of several lanes and a new lookup on the context store's write port
+     - Write-backs come first, one per cycle in round robin. The new lookup waits in the intake,
+       and ``lookup_ready`` falls when the intake's skid register would fill. A lane that finds
+       its write-back entry still full keeps the context and tries again on its next turn.
+     - DR-2
+   * - Several lanes send contexts off-chip in one cycle
+     - A context's read is issued only after its own entry is in the context store, so every
+       AXI4 read carries its own context's line address. The order of the reads is free.
+     - DR-16
+   * - The fetch unit and the dispatch read the context store in one cycle
+     - They take turns.
+     -
+   * - Two lanes take lines from the fetch buffer in one cycle
+     - The lowest-numbered lane gets its line. Every other lane gets none, keeps its context and
+       its buffer entry, and asks again on its next turn. Results are unchanged.
+     -
+   * - Several lanes end lookups in one cycle
+     - Each lane has a result queue of two entries, and the queues merge onto the result port one
+       result per cycle in round robin. A lane whose queue is full keeps the context and offers
+       the result again on its next turn. The order of results is free, also between lookups
+       with one tag.
+     -
+
+Configuration ring
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 62 10
+
+   * - case
+     - outcome
+     - review
    * - A ring write while a configuration transfer is in flight
      - The write is carried by the next transfer, which starts when the current one ends.
-   * - A change of the region bounds while lookups are in flight
-     - Every step of a walk checks the bounds, so a lookup in flight can use the old bounds for
-       some lines and the new ones for others. Firmware changes them only while no lookup is in
-       flight.
+     -
+   * - Several ring writes before a transfer starts
+     - They reach the core together, at one ``clk`` edge. The core never holds the values between
+       them.
+     -
+   * - A ring read of a writable register after a write to it
+     - The read returns the ring's register, which the write changed when its fifth byte was
+       taken, whether or not the core holds the value yet. ``STATUS`` bit 0 tells whether it
+       does.
+     - DR-14
    * - A change of ``ROOT`` while lookups are in flight
      - Each lookup takes ``ROOT`` once, at intake. Lookups accepted after a read of ``STATUS``
        that returns bit 0 low use the new root.
+     - DR-14
+   * - A change of ``ONCHIP_BASE``, ``OFFCHIP_LOW`` or ``OFFCHIP_HIGH`` while lookups are in
+       flight
+     - Every step of a walk checks the bounds that the core holds at that step, so a lookup in
+       flight can use the old bounds for some lines and the new ones for others. Firmware changes
+       them only while no lookup is in flight.
+     -
+   * - A change of ``AXI_HIGH`` while lookups wait for off-chip lines
+     - A read issued after the core holds the new value carries it, as given in AXI4 read port.
+     -
    * - Clearing a lane's enable while it holds lookups
      - The lane finishes them, and every one returns its result. ``LANE_DRAINED`` then shows the
        lane drained.
+     - DR-6
    * - Clearing every lane enable while lookups are in flight
      - ``lookup_ready`` falls at once, and every accepted lookup still finishes and returns its
        result, as given in Lane enables below.
-   * - A core reset just after a node write was accepted
-     - The write is written into the node store, as given in Resets below.
+     - DR-15
+   * - Ring reads of the counters while lookups run
+     - A read returns the values of the last transfer from the core, as given in Timing of the
+       copies.
+     -
 
 Node writes and lookups
 =======================
@@ -619,58 +710,137 @@ for ``LANE_DRAINED`` all ones, before it changes the region bounds.
 Resets
 ======
 
-A domain is in reset as defined in the specification, section Resets. No port accepts a transfer
-while the logic behind it is in reset.
+A domain is in reset as defined in the specification, section Resets, and the minimum length of
+each reset is given there, section Minimum reset lengths. No port accepts a transfer while the
+logic behind it is in reset. In this section edge 0 is the first rising edge of a domain's clock
+at which its reset pin is sampled low, and edge 0' the first at which it is sampled high again.
+Edges 1, 2 and so on, and 1', 2' and so on, follow them. The domain is in reset from edge 1 to
+edge 1'.
+
+Port values
+-----------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 34 10 22 34
 
-   * - port
+   * - output
      - reset
      - value in reset
-   * - ``lookup_ready``
+     - from, until
+   * - ``lookup_ready``, ``result_valid``, ``node_wr_ready``, ``axi_arvalid``, ``axi_rready``
      - core
      - Low.
-   * - ``result_valid``
+     - From edge 2. ``node_wr_ready`` rises at edge 2', ``axi_rready`` at edge 3', and
+       ``lookup_ready`` once the configuration copy has arrived, at edge 6' at the earliest.
+   * - ``result_tag``, ``result_status``, ``result_value``, ``axi_araddr``, ``axi_arid``
      - core
-     - Low.
-   * - ``node_wr_ready``
-     - core
-     - Low.
-   * - ``axi_arvalid``
-     - core
-     - Low.
-   * - ``axi_rready``
-     - core
-     - Low.
-   * - ``ring_out_valid``
-     - ring
-     - Low.
+     - Zero.
+     - From edge 3.
    * - ``ring_in_ready``
      - ring
      - Low. No byte is taken.
+     - From edge 1. It rises at edge 2'.
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ring
+     - Low, and zero.
+     - From edge 2, until a byte is taken after the reset.
+   * - ``scan_out``
+     - either
+     - The data of the last flip-flop of each chain, which carries no meaning outside shift
+       mode.
+     -
 
-The core reset reaches the ports three ``clk`` cycles after ``rst_n`` is first sampled low, two
-for the synchronizer and one for the units' copies of the reset. In those cycles the ports still
-follow their normal rules. A lookup or result transfer taken then is dropped with the rest of the
-core's state. A node write taken then, or at any earlier edge, is written into the node store,
-because the node-write path has no reset and empties within three cycles, and a lookup accepted
-after the reset sees it. The fabric's port, reset by the same ``rst_n``, ignores ``axi_arvalid``
-in that time. When the reset ends, the ports leave reset one cycle after the domain, so
-``node_wr_ready`` rises in the second ``clk`` cycle after the reset ends. The minimum length of
-each reset is given in the specification, section Minimum reset lengths.
+A value "from edge *n*" is seen after that edge, so the last transfer that the port can make in
+its old state is at edge *n*. The ports of the other domain go on as normal. At power-up every
+register, the node store and the context store hold unknown values, so both resets are applied,
+with both clocks running, before the first transfer, and the node store holds no defined line
+until firmware writes it.
 
-``ring_in_ready`` is low while the ring domain is in reset, including the two ``ring_clk`` cycles
-of its synchronizer after ``ring_rst_n`` rises, and rises one cycle after the reset ends. A
-sender that offers a byte in reset holds it, and the block takes it in the first cycle with
-``ring_in_ready`` high.
+Core reset in mid-transfer
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 62 10
+
+   * - transfer at the time of the reset
+     - outcome
+     - review
+   * - A lookup offered and not yet taken
+     - It can still be taken at edges 0 to 2, and then counts as in flight. Otherwise it is held
+       off until ``lookup_ready`` rises after the reset.
+     -
+   * - A lookup in flight, its result not yet taken
+     - The lookup is dropped and returns no result. Every context number is free after the reset.
+     -
+   * - A result offered and not yet taken
+     - A result taken at edges 0 to 2 is delivered as usual. Otherwise ``result_valid`` falls at
+       edge 2 without a transfer, and the result is lost with its lookup.
+     -
+   * - A node write offered
+     - A write taken at edge 2 or earlier is written into the node store whole, because the
+       node-write path has no reset and empties within three cycles, and a lookup accepted after
+       the reset sees it. A write not taken by edge 2 is held off and taken at edge 3' at the
+       earliest.
+     - DR-18
+   * - A read address offered on the AXI4 address channel
+     - ``axi_arvalid`` falls at edge 2 without a transfer. The fabric's port is reset by the same
+       ``rst_n`` and must take no address while it is low. An address that the port took at
+       edges 0 to 2 before its own reset is abandoned.
+     - DR-3
+   * - Reads outstanding, and read beats
+     - A beat taken at edges 0 to 2 is dropped without effect. ``axi_rready`` is low from edge 2
+       until edge 3'. A beat of a read issued before the reset that arrives after it finds no read
+       outstanding, and is dropped and counted in ``STALE_COUNT``.
+     - DR-3
+   * - Configuration, counter and resend transfers between the clocks
+     - As given in the specification, section Transfers during a reset. The core takes a full copy
+       of the configuration after the reset, and ``lookup_ready`` stays low until then.
+     - DR-4
+   * - Bytes on the ring
+     - Not disturbed. The ring goes on forwarding.
+     -
+
+Ring reset in mid-transfer
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 62 10
+
+   * - transfer at the time of the reset
+     - outcome
+     - review
+   * - A byte offered on ``ring_in_data``
+     - It can be taken at edges 0 and 1. Otherwise the sender holds it, and the block takes it at
+       edge 3', the first edge with ``ring_in_ready`` high. A held-off byte keeps its place in the
+       frame.
+     - DR-17
+   * - A byte in the output register
+     - The next node can still take it at edges 0 to 2. A byte not taken by then, and a byte in
+       the skid register, is lost.
+     -
+   * - A frame in progress
+     - The frame ends. Its remaining bytes, if they are offered without a gap, pass through
+       untouched, as given in Frames. A write whose fifth byte was taken at edge 1 is lost with the
+       other ring registers. An earlier write that has not yet reached the core reaches it whole
+       or not at all.
+     -
+   * - Configuration, counter and resend transfers between the clocks
+     - As given in the specification, section Transfers during a reset.
+     -
+   * - Lookups, results, node writes and AXI4 transfers
+     - Not disturbed. The core keeps its copies of the configuration.
+     -
+
+After resets
+------------
 
 After a core reset, firmware has nothing to do. The core fetches its configuration from the ring
-again, and ``lookup_ready`` stays low until the copy has arrived. ``node_wr_ready`` is high from
-the end of the reset, and the node store keeps the tree written before the reset, together with
-every node write accepted before the reset. Lookups that
-were in flight return no result, and the host issues them again if it needs them.
+again, and the node store keeps the tree written before the reset, together with every node write
+accepted before ``node_wr_ready`` fell. Lookups that were in flight return no result, and the
+host issues them again if it needs them.
 
 After a ring reset alone, the core keeps its configuration, and lookups go on. Because the first
 transfer after it carries every writable register, firmware writes the whole configuration again
