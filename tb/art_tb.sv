@@ -119,6 +119,7 @@ module art_tb;
   logic         ring_out_ready = 1'b1;
   logic [7:0]   ring_out_data;
   logic [15:0]  scan_out;
+  logic         test_mode = 1'b0;
 
   art_top dut (
     .clk            (clk),
@@ -155,7 +156,7 @@ module art_tb;
     .ring_out_ready (ring_out_ready),
     .ring_out_data  (ring_out_data),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (16'h0000),
     .scan_out       (scan_out)
   );
@@ -182,11 +183,11 @@ module art_tb;
   logic         alt_valid = 1'b0;
   logic [31:0]  alt_root = '0;
 
-  // core reset as the core's synchronizer sees it
+  // core reset as the core's synchronizer sees it, or as the pin gives it in test mode
   logic core_sync_first = 1'b0;
   logic core_sync_second = 1'b0;
   logic core_reset_last = 1'b1;
-  wire  core_reset_now = !core_sync_second;
+  wire  core_reset_now = test_mode ? !rst_n : !core_sync_second;
 
   // outstanding lookups by tag
   logic [255:0] tag_busy = '0;
@@ -248,7 +249,7 @@ module art_tb;
   // ring side: the ring's own reset, the bytes in flight through the block, and output stalls
   logic       ring_sync_first = 1'b0;
   logic       ring_sync_second = 1'b0;
-  wire        ring_reset_now = !ring_sync_second;
+  wire        ring_reset_now = test_mode ? !ring_rst_n : !ring_sync_second;
   ring_byte_t ring_in_byte = '0;
   logic       ring_in_busy = 1'b0;
   ring_byte_t ring_bytes [$];
@@ -257,6 +258,7 @@ module art_tb;
   int         ring_bytes_sent = 0;
   logic       core_reset_request = 1'b1;
   logic       ring_reset_request = 1'b1;
+  logic       test_mode_request = 1'b0;
   logic       ring_seen_reset = 1'b1;
   logic       ring_seen_prompt = 1'b0;
   logic       ring_out_hold = 1'b0;
@@ -1458,6 +1460,9 @@ module art_tb;
   // because Verilator does not wake the design's combinational logic on a change made in a class task.
   always @(posedge clk)
     rst_n <= !core_reset_request;
+
+  always @(posedge clk)
+    test_mode <= test_mode_request;
 
   always @(posedge ring_clk)
     ring_rst_n <= !ring_reset_request;

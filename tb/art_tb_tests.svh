@@ -1132,7 +1132,7 @@
       ring_stall_rate = 0;
     endtask
 
-    // minimum resets, together, and across a configuration transfer
+    // resets in test mode, minimum resets, together, and across a configuration transfer
     static logic [127:0] sweep_key;
     static logic [31:0]  sweep_roots [2];
 
@@ -1144,12 +1144,70 @@
       sweep_roots[1] = {KIND_LEAF, onchip_line(201)};
     endfunction
 
+    // core ports in the cycle after rst_n changed in test mode
+    static function automatic void expect_core_ports(input logic in_reset, input string what);
+      if (in_reset && {lookup_ready, result_valid, node_wr_ready, axi_arvalid, axi_rready} !== 5'b00000)
+        fail($sformatf("%s: lookup_ready %b result_valid %b node_wr_ready %b axi_arvalid %b axi_rready %b with rst_n low",
+                       what, lookup_ready, result_valid, node_wr_ready, axi_arvalid, axi_rready));
+      if (!in_reset && node_wr_ready !== 1'b1)
+        fail($sformatf("%s: node_wr_ready low with rst_n high", what));
+    endfunction
+
+    // Test mode bypasses both reset synchronizers and the unit copies, so each domain is in reset
+    // exactly while its pin is low. Through the synchronizers the ports would follow the pin two
+    // or three cycles later, which every check below would see.
+    static task automatic test_mode_resets();
+      core_reset_request = 1'b1;
+      cycles(8);
+      test_mode_request = 1'b1;
+      for (int i = 0; i < CORE_RESET_MIN; i++) begin
+        /*verilator unroll_disable*/
+        cycles(1);
+        expect_core_ports(1'b1, "test mode entered in core reset");
+      end
+
+      // the core leaves reset and enters it again with the pin
+      core_reset_request = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        /*verilator unroll_disable*/
+        cycles(1);
+        expect_core_ports(1'b0, "test mode, rst_n high");
+      end
+      core_reset_request = 1'b1;
+      cycles(1);
+      expect_core_ports(1'b1, "test mode, rst_n low again");
+
+      // ring_in_ready is a register, so it follows the ring reset one ring_clk edge later
+      @(negedge ring_clk);
+      ring_reset_request = 1'b1;
+      @(negedge ring_clk);
+      for (int i = 0; i < RING_RESET_MIN; i++) begin
+        /*verilator unroll_disable*/
+        @(negedge ring_clk);
+        if (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0)
+          fail($sformatf("test mode: ring_in_ready %b ring_out_valid %b with ring_rst_n low", ring_in_ready, ring_out_valid));
+      end
+      ring_reset_request = 1'b0;
+      repeat (2) @(negedge ring_clk);
+      if (ring_in_ready !== 1'b1)
+        fail("test mode: ring_in_ready low one ring_clk edge after ring_rst_n rose");
+
+      // back to functional mode while rst_n is still low, then a full core reset
+      repeat (4) @(negedge ring_clk);
+      test_mode_request = 1'b0;
+      cycles(CORE_RESET_MIN);
+      core_reset_request = 1'b0;
+      cycles(4);
+      wait_transfer();
+    endtask
+
     static task automatic test_resets();
       logic [31:0] root;
       region_t region;
       int offset;
       result_rate = 100;
       lookup_rate = 100;
+      test_mode_resets();
       random_tree_setup(100, 30, 8, 10, all_lanes, root);
       region = cfg_region;
 
