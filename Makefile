@@ -250,9 +250,18 @@ early: $(BUILD)/3_place.odb
 ci-flow: place
 	$(MAKE) --no-print-directory -k -j 4 check-sdc check-floorplan check-grid early
 
+# The function checks share no file with the flow, so they run beside it on SIGNOFF_JOBS cores while
+# the flow keeps its own NUM_CORES. The flow is the longer path, so the checks yield to it when the
+# machine is short of cores. Their log is printed once both have ended.
 ci:
-	signoff run signoff/art_top.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) ci-flow
+	mkdir -p $(LOGS)
+	nice -n 5 signoff run signoff/art_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/ci > $(LOGS)/ci_checks.log 2>&1 & checks=$$!; \
+	flow=0; $(MAKE) --no-print-directory ci-flow || flow=$$?; \
+	checked=0; wait $$checks || checked=$$?; \
+	cat $(LOGS)/ci_checks.log; \
+	echo "ci: function checks exit $$checked, flow exit $$flow"; \
+	exit $$(( checked || flow ))
 
 clean:
 	rm -rf $(BUILD)
