@@ -31,7 +31,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 OPENROAD := openroad -no_init -no_splash -exit
 STAGE_ENV = BUILD_DIR=$(BUILD_PATH) PROJECT_ROOT=$(CURDIR) DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT)
 
-.PHONY: all synth floorplan place stitch cts repair groute route eco final gds views final-picture signoff picture check-scan check-x check-vt check-util check-banks check-final-floorplan bench-lanes check-sdc check-floorplan check-grid early ci ci-flow clean FORCE
+.PHONY: all synth floorplan place stitch cts repair groute route eco final gds views final-picture signoff picture check-scan check-x check-vt check-util check-banks check-final-floorplan check-gds bench-lanes check-sdc check-floorplan check-grid early ci ci-flow clean FORCE
 
 all: place
 
@@ -192,7 +192,7 @@ $(BUILD)/final.png: $(BUILD)/final.odb scripts/layout_picture.py
 # sign-off: the installed command on the final layout, then the project's own checks
 signoff: $(BUILD)/final.gds views
 	signoff run signoff/art_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/art_top 2>&1 | tee $(LOGS)/signoff.log
-	$(MAKE) --no-print-directory -k check-scan check-x check-vt check-util check-banks check-final-floorplan
+	$(MAKE) --no-print-directory -k check-scan check-x check-vt check-util check-banks check-final-floorplan check-gds
 
 # own checks of the sign-off run
 # The netlist checks take the final netlist, and the utilization check the placed database, since
@@ -216,6 +216,11 @@ check-banks: $(BUILD)/final.v
 	mkdir -p $(CHECKS) $(LOGS)
 	python3 scripts/bank_figures.py $(BUILD)/final.v --out $(CHECKS) --jobs $(NUM_CORES) \
 	  --table $(CHECKS)/bank_figures.rst 2>&1 | tee $(LOGS)/check_banks.log
+
+# every wire, via and pin of the database in the GDS, and nothing else
+check-gds: $(BUILD)/final.gds $(BUILD)/final.odb
+	mkdir -p $(LOGS)
+	python3 scripts/check_gds_shapes.py $(BUILD)/final.odb $(BUILD)/final.gds 2>&1 | tee $(LOGS)/check_gds_shapes.log
 
 check-final-floorplan: $(BUILD)/final.odb
 	python3 scripts/check_floorplan.py --routed $(BUILD)/final.odb 2>&1 | tee $(LOGS)/check_final_floorplan.log

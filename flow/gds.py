@@ -78,6 +78,28 @@ if result.returncode:
 layout = kdb.Layout()
 layout.read(stream)
 top = layout.cell(design)
+
+# joined wire ends
+# The DEF reader joins a wire's end segment that is shorter than half the wire's width to the
+# segment before it ("Joining path" in its log), and so draws no extension at the point between
+# them. The database gives that point half the width as extension, as at every inner point of a
+# wire, and the router's checks count that metal. Each joined path is therefore split back into
+# the database's segments.
+split = 0
+for index in layout.layer_indexes():
+    shapes = top.shapes(index)
+    for shape in [s for s in shapes.each(kdb.Shapes.SPaths) if s.path.num_points() > 2]:
+        path = shape.path
+        points = list(path.each_point())
+        half = path.width // 2
+        for number, (start, end) in enumerate(zip(points, points[1:])):
+            begin = path.bgn_ext if number == 0 else half
+            finish = path.end_ext if number == len(points) - 2 else half
+            shapes.insert(kdb.Path([start, end], path.width, begin, finish, path.round), shape.prop_id)
+        shapes.erase(shape)
+        split += 1
+print(f"gds: {split} joined wire paths split into their segments")
+
 copied = 0
 for index in layout.layer_indexes():
     info = layout.get_info(index)
