@@ -31,7 +31,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 OPENROAD := openroad -no_init -no_splash -exit
 STAGE_ENV = BUILD_DIR=$(BUILD_PATH) PROJECT_ROOT=$(CURDIR) DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT)
 
-.PHONY: all synth floorplan place stitch cts repair groute route eco final gds views final-picture signoff picture check-scan check-x check-vt check-util check-banks check-final-floorplan check-gds bench-lanes check-sdc check-floorplan check-grid early ci ci-flow clean FORCE
+.PHONY: all synth floorplan place stitch cts repair groute route eco final gds views final-picture signoff picture check-scan check-x check-vt check-util check-banks check-final-floorplan check-gds check-abstract pin-order check-pin-order bench-lanes check-sdc check-floorplan check-grid early ci ci-flow clean FORCE
 
 all: place
 
@@ -48,7 +48,8 @@ STAGE_SOURCES_repair := flow/repair.tcl flow/stage.tcl $(SDC)
 STAGE_SOURCES_eco := flow/eco.tcl flow/stage.tcl $(SDC)
 STAGE_SOURCES_final := flow/final.tcl flow/stage.tcl
 STAGE_SOURCES_gds := flow/gds.py
-STAGE_SOURCES_views := flow/views.tcl flow/stage.tcl $(SDC)
+STAGE_SOURCES_views := flow/views.tcl flow/stage.tcl
+STAGE_SOURCES_constraints := flow/view_constraints.tcl flow/stage.tcl $(SDC)
 STAGE_SOURCES_model := flow/timing_model.tcl flow/stage.tcl
 STAGE_SOURCES_groute := flow/groute.tcl flow/stage.tcl $(SDC)
 STAGE_SOURCES_route := flow/droute.tcl flow/stage.tcl
@@ -92,10 +93,6 @@ $(BUILD)/2_2_scan.odb: $(BUILD)/2_1_floorplan.odb $(BUILD)/digest/scan
 
 $(BUILD)/2_3_pdn.odb: $(BUILD)/2_2_scan.odb $(BUILD)/digest/pdn
 	$(STAGE_ENV) $(OPENROAD) -threads $(NUM_CORES) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_3_pdn.log
-
-# The pin order is a deliverable, so the floorplan's listing is kept beside the scripts.
-flow/west_pin_order.txt: $(BUILD)/2_1_floorplan.odb
-	cp $(BUILD)/west_pin_order.txt $@
 
 # global placement
 place: $(BUILD)/3_place.odb
@@ -158,17 +155,27 @@ gds: $(BUILD)/final.gds
 $(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/vars.tcl $(BUILD)/digest/gds
 	$(STAGE_ENV) python3 flow/gds.py 2>&1 | tee $(LOGS)/6_gds.log
 
-# hand-off views: abstract, parasitics and constraints, then one timing model a corner
+# hand-off views: abstract and parasitics, then the constraints of each mode and a timing model at
+# each corner, each in a session of its own
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_PARASITICS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/art_top_$(corner).spef)
+VIEW_CONSTRAINTS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS)/art_top_$(mode)_$(corner).sdc))
 
-views: $(VIEWS)/art_top.lef $(VIEWS)/art_top.spef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/art_top_$(corner).lib) \
+views: $(VIEWS)/art_top.lef $(VIEW_PARASITICS) $(VIEW_CONSTRAINTS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/art_top_$(corner).lib) \
 	$(VIEWS)/art_top.gds $(VIEWS)/art_top.v $(VIEWS)/art_top_supplies.v
 
-$(VIEWS)/art_top.lef $(VIEWS)/art_top.spef $(BUILD)/timing_model.sdc &: $(BUILD)/final.odb $(BUILD)/digest/views
+$(VIEWS)/art_top.lef $(VIEW_PARASITICS) &: $(BUILD)/final.odb $(BUILD)/digest/views
 	$(STAGE_ENV) $(OPENROAD) -threads $(NUM_CORES) flow/views.tcl 2>&1 | tee $(LOGS)/6_views.log
 
-$(VIEWS)/art_top_%.lib: $(VIEWS)/art_top.spef $(BUILD)/timing_model.sdc $(BUILD)/digest/model
+$(VIEWS)/art_top_func_%.sdc: $(VIEWS)/art_top_%.spef $(BUILD)/digest/constraints
+	$(STAGE_ENV) VIEW_MODE=func VIEW_CORNER=$* $(OPENROAD) -threads $(NUM_CORES) flow/view_constraints.tcl 2>&1 | tee $(LOGS)/6_constraints_func_$*.log
+
+$(VIEWS)/art_top_shift_%.sdc: $(VIEWS)/art_top_%.spef $(BUILD)/digest/constraints
+	$(STAGE_ENV) VIEW_MODE=shift VIEW_CORNER=$* $(OPENROAD) -threads $(NUM_CORES) flow/view_constraints.tcl 2>&1 | tee $(LOGS)/6_constraints_shift_$*.log
+
+$(VIEWS)/art_top_%.lib: $(VIEWS)/art_top_func_%.sdc $(BUILD)/digest/model
 	$(STAGE_ENV) VIEW_CORNER=$* $(OPENROAD) -threads $(NUM_CORES) flow/timing_model.tcl 2>&1 | tee $(LOGS)/6_timing_model_$*.log
 
 $(VIEWS)/art_top.gds: $(BUILD)/final.gds
@@ -192,7 +199,8 @@ $(BUILD)/final.png: $(BUILD)/final.odb scripts/layout_picture.py
 # sign-off: the installed command on the final layout, then the project's own checks
 signoff: $(BUILD)/final.gds views
 	signoff run signoff/art_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/art_top 2>&1 | tee $(LOGS)/signoff.log
-	$(MAKE) --no-print-directory -k check-scan check-x check-vt check-util check-banks check-final-floorplan check-gds
+	$(MAKE) --no-print-directory -k check-scan check-x check-vt check-util check-banks check-final-floorplan \
+	  check-gds check-abstract check-pin-order
 
 # own checks of the sign-off run
 # The netlist checks take the final netlist, and the utilization check the placed database, since
@@ -230,6 +238,23 @@ check-scan: $(BUILD)/final.v
 	mkdir -p $(LOGS)
 	python3 scripts/scan_shift.py $(BUILD)/final.v --chains $(BUILD)/scan_chains.txt --vars $(BUILD)/vars.tcl \
 	  --work $(BUILD_PATH)/scan_shift --jobs $(NUM_CORES) 2>&1 | tee $(LOGS)/check_scan.log
+
+# The abstract is read as a macro of an empty floorplan, once with the kit's technology, which has
+# no OVERLAP layer, and once with a copy that has one.
+check-abstract: $(VIEWS)/art_top.lef $(VIEWS)/art_top_TT.lib
+	mkdir -p $(CHECKS) $(LOGS)
+	$(STAGE_ENV) ABSTRACT=$(abspath $<) LIBERTY=$(abspath $(VIEWS)/art_top_TT.lib) $(OPENROAD) scripts/check_abstract.tcl \
+	  2>&1 | tee $(LOGS)/check_abstract.log
+	$(STAGE_ENV) ABSTRACT=$(abspath $<) OVERLAP_LAYER=1 $(OPENROAD) scripts/check_abstract.tcl 2>&1 | tee -a $(LOGS)/check_abstract.log
+
+# The west-edge pin order is a deliverable, committed beside the scripts: pin-order writes it from
+# the final database, and check-pin-order fails where the committed file and the layout differ.
+pin-order: $(BUILD)/final.odb
+	python3 scripts/west_pin_order.py $< flow/west_pin_order.txt
+
+check-pin-order: $(BUILD)/final.odb
+	mkdir -p $(LOGS)
+	python3 scripts/west_pin_order.py --check $< flow/west_pin_order.txt 2>&1 | tee $(LOGS)/check_pin_order.log
 
 # lane counts other than the built one, outside the sign-off bench
 bench-lanes:
