@@ -464,22 +464,33 @@ Hand-off views
    * - ``art_top_supplies.v``
      - The same netlist with every cell and its supply pins, for comparison with the layout.
    * - ``art_top.lef``
-     - The abstract, of class ``BLOCK``, with every signal pin, the M9 power pins and an
-       obstruction on every layer drawn as the two rectangles of the L. The ``SIZE`` is that of the
-       bounding box. The abstract carries no ``OVERLAP`` shape, because the kit's technology LEF
-       defines no ``OVERLAP`` layer.
+     - The abstract, of class ``BLOCK``. Its ``SIZE`` is the bounding box, and one ``OVERLAP``
+       polygon gives the L, so that the notch stays free. M1 to M7 are obstructed over the L,
+       with one track pitch of clearance round each signal pin. VDD and VSS are pins on M8 and
+       M9. The 830 signal pins lie where the layout has them, 459 on the west edge on M4, 315 on
+       the south edge on M5 and 56 on the north edge on M5. A technology LEF without an
+       ``OVERLAP`` layer, such as the kit's, drops the polygon with warning ODB-0176 and keeps the
+       obstructions.
    * - ``art_top_SS.lib``, ``art_top_TT.lib``, ``art_top_FF.lib``
-     - Timing models of functional mode at each corner, made from the extracted parasitics with
-       the constraints less their driving cells, so that the chip gives its own drivers. They rest
-       on the abstract SRAM models and are estimates.
-   * - ``art_top.spef``
-     - The parasitics. The kit holds one set of extraction rules, so one extraction serves every
-       corner.
-   * - ``art_top.func.sdc``, ``art_top.shift.sdc``
-     - The constraint files of each mode, as in ``constraints/``. They source the sign-off
-       command's helper ``sdc.tcl`` from its installed path, which places each port budget
-       against the register nearest the mean clock arrival, so they are read where that helper is
-       installed.
+     - Timing models of functional mode, one cell a corner, each written in a session of its own
+       from that corner's parasitics and without a driving cell on any port. They hold scalar
+       setup and hold checks from each data input to its clock, clock-to-output tables indexed
+       by load, the clock-tree path of ``clk`` and ``ring_clk``, pin capacitances and the supply
+       pins. They rest on the abstract SRAM models and are estimates.
+   * - ``art_top_SS.spef``, ``art_top_TT.spef``, ``art_top_FF.spef``
+     - The parasitics of each corner. The kit holds one set of extraction rules, so the three
+       files hold the same extraction, as in the sign-off run.
+   * - ``art_top_func_SS.sdc`` to ``art_top_shift_FF.sdc``
+     - Plain SDC for each mode at each corner, with every exception and its reason as in
+       ``constraints/``. Each port delay is a number that holds the clock tree's arrival at that
+       corner, late for ``-max`` and early for ``-min``, at the register that the source
+       constraints count from, so that the files need no tool of this project.
+
+The timing models leave out the minimum clock-to-output, so hold on paths from the block's
+outputs reads optimistic at the chip level. They also leave out the derates, port delays and
+loads, the dependence of the checks on input slew, shift mode, the constant outputs
+``axi_araddr[4:0]``, the port slew and capacitance limits, and power. Their ``area`` is the
+summed cell area, not the footprint.
 
 The chain list stays in ``build/art_top/scan_chains.txt`` beside the views. The first full pass
 built every file above, with the sign-off verdict given in its record.
