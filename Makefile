@@ -123,6 +123,7 @@ groute: $(BUILD)/5_1_groute.odb
 $(BUILD)/5_1_groute.odb: $(BUILD)/4_2_repair.odb $(BUILD)/digest/groute
 	$(STAGE_ENV) $(OPENROAD) -threads $(NUM_CORES) flow/groute.tcl 2>&1 | tee $(LOGS)/5_1_groute.log
 	python3 scripts/congestion.py $@ 2>&1 | tee $(BUILD)/reports/5_1_groute_windows.txt
+	python3 scripts/congestion_map.py $@ $(BUILD)/reports/5_1_groute_congestion.png 2>&1 | tee -a $(BUILD)/reports/5_1_groute_windows.txt
 
 route: $(BUILD)/5_2_route.odb
 
