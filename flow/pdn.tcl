@@ -34,7 +34,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 # least M5 width, which the rules forbid, so the pitch is 0.116 um.
 set stack_pitch {0.116 0.116}
 set stack_columns 6
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_pitch -max_columns $stack_columns
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_pitch -max_columns 2
 
 # memories
 # Their supply pins are M4 stripes, which the M9 straps reach by stacks as well.

@@ -85,6 +85,41 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
+# operand registers at their loads
+# An operand register takes one wire from the corner station and fans out across its lane, so the
+# placer leaves it anywhere inside its loads' span, in practice at the corner station. Each is
+# moved to the median of its loads, which takes its fan-out out of the inner corner and leaves
+# one wire from the station for repair to buffer.
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match "*u_lane.operand_line*" [$inst getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [[$load getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {[llength $xs]} {
+    $inst setLocation [median $xs] [median $ys]
+    incr moved
+  }
+}
+puts "place: $moved operand registers moved to their loads"
+
 # repair at the slow corner
 estimate_parasitics -placement
 repair_design
