@@ -49,29 +49,33 @@ foreach command $sdc_commands {
 # source constraints
 # The file is read one top-level command at a time, so that each recorded command keeps the
 # comments that stand above it. A warning stops the stage, as in every other stage.
-set source_file $project/constraints/$design.$mode.sdc
-set stream [open $source_file]
-set lines [split [read $stream] "\n"]
-close $stream
+# Shift mode adds the conditions that the tester holds, which the flow's stages do not read.
+set source_files [dict get [list func [list $design.func.sdc] shift [list $design.shift.sdc $design.tester.sdc]] $mode]
 set chunks {}
-set text ""
-set command ""
-foreach line $lines {
-  if {$command eq "" && ([string trim $line] eq "" || [string match "#*" [string trim $line]])} {
-    append text $line "\n"
-    continue
+foreach source_file $source_files {
+  set source_file $project/constraints/$source_file
+  set stream [open $source_file]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set text ""
+  set command ""
+  foreach line $lines {
+    if {$command eq "" && ([string trim $line] eq "" || [string match "#*" [string trim $line]])} {
+      append text $line "\n"
+      continue
+    }
+    append command $line "\n"
+    if {[info complete $command]} {
+      lappend chunks $text $command
+      set text ""
+      set command ""
+    }
   }
-  append command $line "\n"
-  if {[info complete $command]} {
-    lappend chunks $text $command
-    set text ""
-    set command ""
+  if {$command ne ""} {
+    error "constraints: $source_file ends inside a command"
   }
+  lappend chunks $text ""
 }
-if {$command ne ""} {
-  error "constraints: $source_file ends inside a command"
-}
-lappend chunks $text ""
 
 set sections {}
 foreach {text command} $chunks {
@@ -81,7 +85,7 @@ foreach {text command} $chunks {
   set messages [utl::teeStringEnd]
   foreach line [split $messages "\n"] {
     if {[string match -nocase "*warning*" $line] || [string match -nocase "*error*" $line]} {
-      error "constraints: $source_file: $line"
+      error "constraints: $source_files: $line"
     }
   }
   lappend sections $text $recorded
@@ -235,7 +239,7 @@ proc query_words {words} {
 file mkdir $build/views
 set output $build/views/${design}_${mode}_$corner.sdc
 set stream [open $output w]
-puts $stream "# art_top, mode $mode, corner $corner, written by flow/view_constraints.tcl from constraints/$design.$mode.sdc."
+puts $stream "# art_top, mode $mode, corner $corner, written by flow/view_constraints.tcl from [join $source_files { and }] in constraints/."
 puts $stream "# Times are in ps and capacitances in fF. Each port delay holds the arrival of its clock at the"
 puts $stream "# register nearest the clock's mean arrival, late for -max and early for -min, at this corner:"
 dict for {pin reference} $references {

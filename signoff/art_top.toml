@@ -23,7 +23,7 @@ sdc = ["constraints/art_top.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/art_top.shift.sdc"]
+sdc = ["constraints/art_top.shift.sdc", "constraints/art_top.tester.sdc"]
 
 # scan
 [[inserted]]
