@@ -1,38 +1,37 @@
 source $::env(PROJECT_ROOT)/flow/stage.tcl
+source $project/flow/extraction.tcl
 
 read_corners
 read_db $build/5_2_route.odb
-set ::clock_tree_built 1
-read_constraints $project/constraints/art_top.func.sdc
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(SET_RC_TCL)
 set_routing_layers -signal M2-M7 -clock M4-M7
-
-# extracted timing
-# The routed wires are extracted with the kit's rules, so that the last misses are judged as the
-# sign-off timing sees them, before anything is changed.
 set reports $build/reports
 file mkdir $reports
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# extracted timing
+# Nets that the repair changes are estimated from their placement, and every other net keeps
+# its extracted parasitics.
+estimate_parasitics -placement
+read_extraction $build/5_2_route.odb $build/5_2_route.spef
+set ::clock_tree_built 1
+read_constraints $project/constraints/art_top.func.sdc
+set_propagated_clock [all_clocks]
 proc report_slack {stage} {
   foreach corner {slow fast} {
     puts [format "%s: %s setup %.3f ns, hold %.3f ns" $stage $corner \
       [expr {[worst_slack -corner $corner -max] / 1000.0}] \
       [expr {[worst_slack -corner $corner -min] / 1000.0}]]
   }
+  puts [format "%s: %d slew and %d capacitance misses" $stage \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 report_slack eco
-
-# repair round
-# Only the cells that the repair adds or resizes move, and only their nets are routed again. The
-# scan enable is left free, as in the earlier repairs.
-set setup_misses [expr {[worst_slack -corner slow -max] < 0.0}]
-set hold_misses [expr {[worst_slack -corner fast -min] < 0.0 || [worst_slack -corner slow -min] < 0.0}]
+report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_electrical_before.rpt
 
 # A round runs only on a clean route. While the router still lists violations, another detailed
-# route would only move them, so the round waits for the route to close.
+# route of the whole block takes the better part of an hour an iteration and would only move
+# them, so the routed database passes on unchanged.
 set markers 0
 set drc [open $reports/5_2_route_drc.rpt]
 foreach line [split [read $drc] "\n"] {
@@ -42,63 +41,128 @@ foreach line [split [read $drc] "\n"] {
 }
 close $drc
 puts "eco: the route has $markers violations"
-if {$markers} {
-  puts "eco: no repair round while the route has violations"
-} elseif {$setup_misses || $hold_misses} {
+set repaired [expr {$markers == 0}]
+if {$repaired} {
+  # cells and connections before the round
+  # The scan enable is left free, as in the earlier repairs, so that hold repair covers the shift
+  # paths too.
   unset_case_analysis [get_ports scan_en]
   set block [ord::get_db_block]
-  set before {}
+  set masters {}
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  remove_fillers
-  global_route -start_incremental
-  if {$setup_misses} {
-    repair_timing -setup -repair_tns 100 -max_passes 10
+  proc connections {net} {
+    lsort [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
   }
-  if {$hold_misses} {
-    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-    repair_timing -hold -hold_margin 5
-    set_dont_use $::env(DONT_USE_CELLS)
-  }
-
-  # changed cells and their nets
-  # Unchanged cells are locked while the new ones are legalized, then given back their status.
-  set touched {}
-  set status {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set touched [$net getName] $net
-        }
-      }
-    } else {
-      dict set status $name [$inst getPlacementStatus]
-      $inst setPlacementStatus LOCKED
+  set pins {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins [$net getName] [connections $net]
     }
   }
-  detailed_placement
+
+  # repair round
+  # Fillers and decaps give their room to the repair, and the global router records the nets that
+  # it changes. Its layer adjustments and congestion iterations are those of the global route,
+  # and are set when the incremental route starts. The router also takes up every net through a
+  # GCell over capacity, and with the default 50 iterations it had not ended after 44 minutes.
+  remove_fillers
+  foreach {layer adjustment} {M2 0.25 M3 0.20 M4 0.15 M5 0.10 M6 0.10 M7 0.10} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental -allow_congestion -congestion_iterations 10
+  repair_design -slew_margin 20 -cap_margin 20
+
+  # setup
+  # Removing a buffer merges two nets, whose detailed routes the incremental global router cannot
+  # join (GRT-0703), so setup repair keeps the buffers.
+  repair_timing -setup -skip_buffer_removal -repair_tns 100 -max_passes 10
+
+  # hold
+  # The delay cells are allowed for hold alone, as after the tree. The margin covers the FF paths
+  # that the two-corner session reads better than sign-off does.
+  set before_hold {}
+  foreach inst [$block getInsts] {
+    dict set before_hold [$inst getName] 1
+  }
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  repair_timing -hold -hold_margin 10 -max_utilization 70
+  set_dont_use $::env(DONT_USE_CELLS)
+
+  # changed cells and nets
+  # New and resized cells are legalized among the others, which stay locked, and every net whose
+  # pins changed is routed again.
+  set touched {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $pins $name] || [dict get $pins $name] ne [connections $net])} {
+      dict set touched $name $net
+    }
+  }
+  set status {}
+  set hold_cells {}
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [$master getName]} {
+      dict set status $name [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+      continue
+    }
+    if {![dict exists $before_hold $name]} {
+      dict incr hold_cells [$master getName]
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {cell count} $hold_cells {
+    set master [[ord::get_db] findMaster $cell]
+    puts [format "eco: hold repair added %d %s, %.2f um2" $count $cell \
+      [expr {$count * double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]]
+  }
+  # Buffers on wires that cross a memory can stand up to half its 84 um from the nearest row.
+  detailed_placement -max_displacement {100 100}
+  check_placement -verbose
   dict for {name placement} $status {
     [$block findInst $name] setPlacementStatus $placement
   }
+
+  # filler and decap
+  # As before the first route, the gaps are filled before the wires are drawn.
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+
+  # route of the changed nets
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   puts "eco: [dict size $touched] nets routed again"
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion -congestion_iterations 10 -verbose
   set_thread_count $::env(ROUTE_THREADS)
   detailed_route -output_drc $reports/5_3_eco_drc.rpt \
     -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-  global_connect
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  report_slack eco
+} else {
+  puts "eco: no repair round while the route has violations"
 }
 
 save_stage 5_3_eco
+
+# timing of the new route
+if {$repaired} {
+  read_extraction $build/5_3_eco.odb $build/5_3_eco.spef
+}
+set_case_analysis 0 [get_ports scan_en]
+report_slack eco
+report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_electrical.rpt
 report_checks -path_delay max -scenes slow -fields {slew cap fanout input_pins} -digits 1 > $reports/5_3_eco_setup.rpt
 report_checks -path_delay min -scenes fast -fields {slew cap fanout input_pins} -digits 1 > $reports/5_3_eco_hold.rpt
