@@ -135,7 +135,11 @@ summed over M2 to M7 before and after, drawn by ``scripts/congestion_map.py``.
 Detailed route
 ==============
 
-Trial G's global route was the input of the third pass's detailed route, on 14 threads.
+Trial G's global route was the input of the third pass's detailed route, on 14 threads and
+bounded at iteration 3. Its violations fell from 79,948 after iteration 0 to 13,467 after
+iteration 3, where the first pass had 123,273 and 41,154 (record Third pass). The leftover
+markers still gather in the inner corner, so the corner needs more room or fewer wires before a
+whole route can be expected to close.
 
 Not run or unchecked
 ====================
