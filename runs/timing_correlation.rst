@@ -63,7 +63,7 @@ Results
 -------
 
 Worst slack in functional mode, in ns. The stage figures are those of its own session. The
-corrected stage ran on a copy of the pass's ``5_2_route.odb`` (``5_3_eco.trial4.log``).
+corrected stage ran on a copy of the pass's ``5_2_route.odb``.
 
 .. list-table::
    :header-rows: 1
