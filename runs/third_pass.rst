@@ -122,9 +122,24 @@ layout. Timing equals the ECO stage's to the picosecond.
 The LVS shorts rose with the router's patches, which the layout now keeps, on a route that
 still has 13,467 violations. VDD and VSS remain among the shorted nets.
 
-The power check's activity run, a simulation of the workload on the final netlist, failed with
-wrong lookup results from cycle 2,982, so power and the static drop were not judged on the new
-grid.
+The final netlist is not the synthesized one. The power check's activity run failed with wrong
+lookup results from cycle 2,982, so power and the static drop were not judged on the new grid.
+The gate-level check then failed every run on the final netlist and passed every run on the
+synthesized one, and the same bench passed all 24 runs on the first pass's files. The
+equivalence check names the registers whose next states differ.
+
+.. code-block:: text
+
+   fail registers: 16 of 21783 registers' next states differ from the synthesised netlist:
+        g_lane[2].u_lane.decode[222], g_lane[2].u_lane.decode[223], g_lane[2].u_lane.decode[224],
+        g_lane[2].u_lane.decode[229], g_lane[2].u_lane.decode[230] and 11 more
+
+The other eleven are lane 2's ``decode`` bits 231 to 234, 288, 289 and 291, and the intake's
+``dispatch_enable[2:0]`` and ``ready_q``. The decode registers are loads of the operand
+registers, whose nets the repair after placement buffered again once the registers had moved,
+so that repair is the first suspect. Which stage broke the logic has not been found. The
+equivalence check was not run on the databases of the stages between synthesis and the final
+one.
 
 .. code-block:: text
 
@@ -140,7 +155,7 @@ Not run or unchecked
   and the constraints of the functional mode are those of the first pass.
 * ``signoff run --record`` was not run, since no whole sign-off run was made.
 * The routing and DRC checks were still running when this record was written, and their
-  figures are not given. The cause of the failing activity run is not yet known.
+  figures are not given.
 * ``scripts/check_gds_shapes.py`` failed on this GDS with 74,242 M2 and 25,329 M3 shapes that it
   did not find in the database. They are the router's patches, which the check's path iterator
   does not read, so the check itself needs the fix.
