@@ -135,11 +135,29 @@ equivalence check names the registers whose next states differ.
         g_lane[2].u_lane.decode[229], g_lane[2].u_lane.decode[230] and 11 more
 
 The other eleven are lane 2's ``decode`` bits 231 to 234, 288, 289 and 291, and the intake's
-``dispatch_enable[2:0]`` and ``ready_q``. The decode registers are loads of the operand
-registers, whose nets the repair after placement buffered again once the registers had moved,
-so that repair is the first suspect. Which stage broke the logic has not been found. The
-equivalence check was not run on the databases of the stages between synthesis and the final
-one.
+``dispatch_enable[2:0]`` and ``ready_q``. The equivalence check run on each stage's database with ``-D odb=`` finds where the logic
+broke. The placed database, with the operand registers moved and repaired, and the stitched one
+pass. The clock-tree stage's database fails with the same 16 registers, and so do the later
+ones. That stage builds the trees and then orders the scan chains by clock leaf
+(``flow/chain_order.tcl``), which reconnects scan inputs and removes the buffers left without
+loads. The first pass, whose stage had no chain order, was equivalent. Which step of the stage
+breaks the logic has not been found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - equivalence with the synthesized netlist
+   * - ``3_place.odb``
+     - pass
+   * - ``3_2_stitch.odb``
+     - pass
+   * - ``4_1_cts.odb``
+     - 16 registers differ
+   * - ``4_2_repair.odb``
+     - 16 registers differ
+   * - ``final.odb``
+     - 16 registers differ
 
 .. code-block:: text
 
