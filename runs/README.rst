@@ -85,6 +85,24 @@ it is an estimate. A dash means that the run did not reach the stage that gives 
      - 168
      - -
      - 14,573.9
+   * - Congestion trial G, operand registers at their loads and two-column grid stacks
+     - 495e55d
+     - global route
+     - -0.060
+     - -
+     - -0.030
+     - 82
+     - -
+     - 13,096.7 at placement
+   * - Third pass, route bounded at iteration 3
+     - 163dba3
+     - final layout, partial sign-off
+     - -0.192
+     - -3.268
+     - -0.033
+     - 82
+     - -
+     - 13,096.7 at placement
 
 Records
 -------
@@ -95,3 +113,6 @@ Records
 * `Clock tree and hold <clock_tree.rst>`_
 * `First full pass <first_pass.rst>`_
 * `Chain order, grid vias and decaps <chain_order_grid.rst>`_
+* `Congestion at the inner corner <corner_congestion.rst>`_
+* `Timing correlation of the ECO stage <timing_correlation.rst>`_
+* `Third pass <third_pass.rst>`_
