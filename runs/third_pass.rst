@@ -10,6 +10,12 @@ commit 495e55d, and its post-route stages at commit 163dba3. The route ran on 14
 ``ROUTE_ITERATIONS=3``, since a whole route could not end within the time at hand. Every timing,
 power and drop figure rests on the abstract SRAM models and is an estimate.
 
+The final layout, drawn by ``scripts/layout_picture.py``, with each unit's cells in its own
+colour:
+
+.. image:: art_top_third.png
+   :alt: final layout of the third pass
+
 Detailed route
 ==============
 
