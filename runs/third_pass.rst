@@ -124,6 +124,9 @@ layout. Timing equals the ECO stage's to the picosecond.
    * - grid check
      - pass
      - pass
+   * - routing check, router markers
+     - 89,469
+     - 13,149
 
 The LVS shorts rose with the router's patches, which the layout now keeps, on a route that
 still has 13,467 violations. VDD and VSS remain among the shorted nets.
@@ -178,8 +181,8 @@ Not run or unchecked
 * Mutants, function, equivalence and structure checks were not rerun on this layout; the RTL
   and the constraints of the functional mode are those of the first pass.
 * ``signoff run --record`` was not run, since no whole sign-off run was made.
-* The routing and DRC checks were still running when this record was written, and their
-  figures are not given.
+* The DRC check was still running when this record was written, and its figures are not
+  given. The routing check took 1,824 s, against 3,908 s in the first pass.
 * ``scripts/check_gds_shapes.py`` failed on this GDS with 74,242 M2 and 25,329 M3 shapes that it
   did not find in the database. They are the router's patches, which the check's path iterator
   does not read, so the check itself needs the fix.
