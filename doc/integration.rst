@@ -215,9 +215,10 @@ while it is low. Both resets are applied after power-up, before the first transf
        core keeps its configuration and goes on with lookups.
 
 While a reset lasts, the ports of its domain hold the values below. They take them within three
-edges of their clock after the pin is first sampled low, and leave them within three edges after
-it is sampled high, as the interface specification gives edge by edge in its section Resets. The
-ports of the other domain go on as normal.
+edges of their clock after the pin is first sampled low. The interface specification gives, edge
+by edge in its section Resets, when each leaves them. ``lookup_ready`` waits for the configuration
+copy, and ``ring_out_valid`` stays low until a byte is taken after the reset. The ports of the
+other domain go on as normal.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +246,9 @@ ports of the other domain go on as normal.
      - its domain's
      - ignored, since no transfer takes place
 
-In shift mode ``test_mode`` bypasses both synchronizers, so each reset acts from its pin.
+In shift mode ``test_mode`` bypasses both synchronizers, so each reset acts from its pin. The
+tester holds both resets high through shift, as the specification requires in its section Scan
+and test.
 
 Power
 =====
@@ -283,7 +286,8 @@ Port budgets
 ============
 
 The budgets are those of the specification's limits and of the constraint files
-``constraints/art_top.func.sdc`` and ``constraints/art_top.shift.sdc``. Each gives the share of
+``constraints/art_top.func.sdc`` and ``constraints/art_top.shift.sdc``, with the conditions that
+the tester holds in shift mode in ``constraints/art_top.tester.sdc``. Each gives the share of
 the period spent outside the block, and the minimum external delay is zero everywhere. Every input
 is driven by a ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF.
 
@@ -325,13 +329,17 @@ is driven by a ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF.
      - none
      - held low
    * - shift, every port of the core
-     - host, AXI4, ``rst_n``, ``scan_en``, ``test_mode``, scan ports of chains 0 to 14
+     - host, AXI4, ``scan_en``, ``test_mode``, scan ports of chains 0 to 14
      - ``clk``
      - 50%, 5 ns
    * - shift, every port of the ring
-     - ring, ``ring_rst_n``, scan ports of chain 15
+     - ring, scan ports of chain 15
      - ``ring_clk``
      - 50%, 5 ns
+   * - shift, resets
+     - ``rst_n``, ``ring_rst_n``
+     - none
+     - held high by the tester
 
 The scan ports are timed in functional mode too, because the ends of each chain are functional
 flip-flops. Paths between the two clocks are bounded by one ``clk`` period in functional mode and
@@ -380,15 +388,18 @@ Output slack at the ports, first full pass, sign-off on extracted parasitics (es
      - ``ring_rst_n`` to ``ring_in_ready``
 
 In shift mode six outputs miss their budget through the reset bypass, from a reset pin to a
-ready output. The slack inside the block is given in the run record First full pass.
+ready output. The first full pass timed shift mode without the tester's conditions. With both
+resets held high these paths are constant, and the run record Third pass finds every shift-mode
+output within its budget. The slack inside the block is given in the run record First full pass.
 
 Test
 ====
 
 Scan is full. Every flip-flop is an ``SDFH`` scan cell, and the 20 macros are not on a chain. In
-shift mode ``test_mode`` and ``scan_en`` are high and both clocks run at 10 ns. ``test_mode`` opens
-every clock gate and bypasses both reset synchronizers, and ``scan_en`` selects the scan input of
-every flip-flop through a buffer tree of three levels. In functional mode both are held low.
+shift mode ``test_mode`` and ``scan_en`` are high, ``rst_n`` and ``ring_rst_n`` are held high,
+and both clocks run at 10 ns. ``test_mode`` opens every clock gate and bypasses both reset
+synchronizers, and ``scan_en`` selects the scan input of every flip-flop through a buffer tree of
+three levels. In functional mode both are held low.
 Capture with ``test_mode`` high and ``scan_en`` low has no constraint set of its own and is not
 timed.
 

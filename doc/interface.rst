@@ -283,7 +283,8 @@ Test
      - in
      - 1
      - static
-     - Opens every clock gate and bypasses the reset synchronizers. Low in functional mode.
+     - Opens every clock gate and bypasses the reset synchronizers and the unit copies of the
+       core reset. Low in functional mode.
    * - ``scan_in``
      - in
      - 16
@@ -315,9 +316,10 @@ takes place at a rising edge of ``clk`` at which valid and ready are both high.
 The ring links are valid and ready links on ``ring_clk``. A byte moves at a rising edge of
 ``ring_clk`` at which valid and ready are both high. The sender holds its byte until it is taken,
 and the block holds ``ring_out_valid`` and ``ring_out_data`` unchanged until the next node takes
-them. ``ring_in_ready`` is a register output and does not depend on ``ring_out_ready`` or
-``ring_in_valid`` in the same cycle. With ``ring_out_ready`` high, every byte taken leaves on
-``ring_out_data`` exactly one ``ring_clk`` cycle after it was taken.
+them, unless a ring reset withdraws them as given in Resets. ``ring_in_ready`` is a register
+output and does not depend on ``ring_out_ready`` or ``ring_in_valid`` in the same cycle. With
+``ring_out_ready`` high, every byte taken leaves on ``ring_out_data`` exactly one ``ring_clk``
+cycle after it was taken.
 
 Results
 =======
@@ -372,7 +374,9 @@ take their default values, which the fabric ties at its side.
 ``axi_arid`` is the context number, and each context has at most one read outstanding, so up to
 64 reads can be outstanding and no two share an ID. The order in which the engine issues the
 reads of waiting contexts is free. Bits [39:34] of a read address are ``AXI_HIGH`` as the core
-holds it when the read is issued, which can be later than the moment the lookup went off-chip.
+holds it in the cycle after the fetch unit reads the context from the context store, which can be
+later than the moment the lookup went off-chip and earlier than the address is offered on
+``axi_araddr``.
 The rules for returned beats follow.
 
 * Beats for different reads may arrive in any order. Each is matched to its context by
@@ -501,7 +505,7 @@ Registers
      - 16
      - ro
      - 0
-     - Read beats with an error.
+     - Read beats with an error whose ``axi_rid`` had a read outstanding.
    * - 0x13
      - ``FAULT_COUNT``
      - 16
@@ -513,8 +517,8 @@ Registers
      - 1
      - ro
      - 0
-     - Bit 0 is high while a configuration transfer to the core is in flight or a written value
-       waits for one.
+     - Bit 0 is high while a configuration transfer to the core is in flight, or while a written
+       value or the core's resend request waits for one.
 
 Every other address reads zero and ignores writes. Register bits above a register's width read
 zero and ignore writes, and writes to read-only registers are ignored. The reset values map line
@@ -535,6 +539,9 @@ and they change in the core at one ``clk`` edge.
   ``STATUS`` that returns bit 0 low shows that every earlier write has reached the core.
 * Once the core's counters and drained bits stop changing, the ring registers show their values
   within 16 ``ring_clk`` cycles.
+* Through a core reset the ring registers from 0x10 to 0x13 keep values from before it, those of
+  the last transfer that the ring took. The first transfer after the reset brings the cleared
+  counters.
 
 Requests that meet
 ==================
@@ -657,7 +664,8 @@ Configuration ring
        them only while no lookup is in flight.
      -
    * - A change of ``AXI_HIGH`` while lookups wait for off-chip lines
-     - A read issued after the core holds the new value carries it, as given in AXI4 read port.
+     - A read whose context is read from the context store after the core holds the new value
+       carries it, as given in AXI4 read port.
      -
    * - Clearing a lane's enable while it holds lookups
      - The lane finishes them, and every one returns its result. ``LANE_DRAINED`` then shows the
@@ -757,6 +765,10 @@ register, the node store and the context store hold unknown values, so both rese
 with both clocks running, before the first transfer, and the node store holds no defined line
 until firmware writes it.
 
+With ``test_mode`` high the synchronizers and the unit copies are bypassed, and a domain is in
+reset exactly while its pin is low. Its ready and valid outputs other than ``ring_out_valid`` then
+fall with the pin, and ``ring_out_valid`` and the data outputs take their reset values at edge 0.
+
 Core reset in mid-transfer
 --------------------------
 
@@ -817,9 +829,11 @@ Ring reset in mid-transfer
        edge 3', the first edge with ``ring_in_ready`` high. A held-off byte keeps its place in the
        frame.
      - DR-17
-   * - A byte in the output register
-     - The next node can still take it at edges 0 to 2. A byte not taken by then, and a byte in
-       the skid register, is lost.
+   * - A byte in the output register or the skid register
+     - The block goes on passing bytes out until edge 2, so the next node can still take the byte
+       in the output register, and the byte that follows it from the skid register, at edges 0 to
+       2. ``ring_out_valid`` falls at edge 2, and every byte that the next node has not taken by
+       then is lost.
      -
    * - A frame in progress
      - The frame ends. Its remaining bytes, if they are offered without a gap, pass through

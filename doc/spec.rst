@@ -337,11 +337,11 @@ Context lifecycle
    off-chip. A read that loses its bank's arbitration has no line at ``OPD`` and is issued again
    on the next turn.
 5. *Off-chip write-back.* A context whose next line is off-chip leaves its lane at ``NXT`` into
-   the write-back queue, which holds one entry per lane. When the queue is full the context stays
-   in the lane with pass OFFCHIP and tries again one turn later. The queue drains into the store
-   one entry per cycle, so an entry can wait up to ``LANES`` − 1 cycles for the write port. The
-   context's bit in the fetch unit's pending-read vector is set in the cycle after its entry is
-   written into the store, never when it enters the queue.
+   the write-back queue, which holds one entry per lane. When the lane's entry is still full the
+   context stays in the lane with pass OFFCHIP and tries again one turn later. The queue drains
+   into the store one entry per cycle, so an entry can wait up to ``LANES`` − 1 cycles for the
+   write port. The context's bit in the fetch unit's pending-read vector is set in the cycle
+   after its entry is written into the store, never when it enters the queue.
 6. *Fetch.* The fetch unit picks a context whose pending-read bit is set, at the earliest in
    the cycle after the bit is set, reads its line address from the store and issues the read
    with ``axi_arid`` equal to the context number. The returned beat goes into a free entry of the
@@ -511,8 +511,8 @@ Lane enable and drain
 Each lane has an enable bit in the ring register ``LANE_ENABLE``. Clearing it stops dispatch into
 that lane and nothing else. The lane finishes every context it holds, including reads still in
 the banks, and its clock gate closes once it is disabled and holds no valid slot. The lane's
-drained bit, readable in ``LANE_DRAINED``, is high while the lane is disabled, holds no valid slot
-and has nothing staged for it. Setting the enable again resumes dispatch into the lane.
+drained bit, readable in ``LANE_DRAINED``, is high while the lane is disabled and holds no valid
+slot. Setting the enable again resumes dispatch into the lane.
 
 ``lookup_ready`` falls in the cycle in which the core's copy of ``LANE_ENABLE`` becomes zero, and
 stays low while no lane is enabled. Lookups already accepted still finish. When the last enable
@@ -603,6 +603,12 @@ transfer, which starts when the current one ends. The core takes the configurati
 three ``clk`` cycles of the synchronized request, well inside one ``ring_clk`` period, so the
 held copy cannot change under the capture, not even by a ring reset. All six registers reach the
 core together, at one ``clk`` edge.
+
+In the other direction the core loads its held copy of the counters and drained bits when it
+starts a transfer, in the first cycle in which neither its request nor the synchronized
+acknowledge is high. That copy has no reset and is not loaded while the core is in reset, so
+through a core reset it keeps the values that it last took and cannot change under the ring's
+capture.
 
 The core's ``config_valid`` is low from a core reset until the first configuration copy after it
 arrives. ``lookup_ready`` stays low while ``config_valid`` is low.
@@ -707,8 +713,8 @@ Ring reset alone
   and whose bytes are still offered without a gap, is passed through untouched after the reset
   until the first cycle without a byte. A byte first offered in reset between frames is held off
   and starts a frame when the reset ends.
-* The core keeps its copies and goes on walking with them. No transfer starts by itself after a
-  ring reset.
+* The core keeps its copies and goes on walking with them. No configuration transfer starts by
+  itself after a ring reset.
 * The next write, or a resend request from the core, starts a transfer of every writable
   register, so the registers not yet written again cross with their reset values. What firmware
   does after a ring reset is given in the interface specification, section Resets.
@@ -732,9 +738,11 @@ Transfers during a reset
      - outcome
    * - Configuration
      - core
-     - The core's copy returns to its reset value whatever phase the transfer was in. The ring
-       completes the transfer, at once if it had already seen the acknowledge, or with the core
-       after its reset ends. The resend request then brings every held register again.
+     - The core's copy returns to its reset value whatever phase the transfer was in. If the ring
+       had already seen the acknowledge, it completes the transfer at once and then starts a new
+       one for the resend request, possibly while the core is still in reset. Otherwise it
+       holds its request, and the core takes that transfer's copy after its reset. Either way the
+       core ends with a copy of every held register.
    * - Configuration
      - ring
      - The core keeps either the copy it had or the whole of the transfer's values, never a mix,
@@ -742,20 +750,23 @@ Transfers during a reset
        the ring is in reset, and the handshake is idle when the ring reset ends.
    * - Counters and drained bits
      - core
-     - The core's counters clear. A transfer that the ring was taking when the core's held copy
-       cleared can deliver a mix of old values and zeros. The next transfer after the reset
-       replaces them.
+     - The core's counters clear, but its held copy keeps the values from before the reset. A
+       transfer in flight is either taken whole with those values or not taken at all, and the
+       ring registers keep values from before the reset until the next transfer. The core starts
+       that transfer in its first cycle out of reset, with the cleared counters.
    * - Counters and drained bits
      - ring
-     - The ring registers read zero until the first transfer after the ring reset. The core
-       starts it once it sees the acknowledge idle.
+     - The ring registers read zero until the first transfer after the ring reset. That is the
+       core's request in flight, if the ring had not yet taken it, or else the next one, which
+       the core starts once it sees the acknowledge low.
    * - Resend request
      - ring
      - The core holds the request, so the ring honours it when its reset ends.
    * - Resend request
      - core
-     - The request restarts when the core reset ends, and a transfer already started by it
-       completes as a configuration transfer.
+     - The core raises the request again from the start of the reset and holds it through the
+       reset. A transfer that the ring has already started completes with the core after the
+       reset, and its copy answers the request.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -838,10 +849,17 @@ other too, so that few shift paths cross the skew between leaves. The final orde
 complement of its input. The counts are those of the first full pass.
 
 In shift mode ``scan_en`` and ``test_mode`` are high and both clocks run at 10 ns. ``test_mode``
-opens every clock gate through its test enable and bypasses both reset synchronizers, so that
-the resets are controlled from the pins. ``test_mode`` is low in functional mode. The RTL ties
-``scan_out`` low and leaves ``scan_en`` and ``scan_in`` unconnected, and the stitching replaces
-both.
+opens every clock gate through its test enable and bypasses both reset synchronizers and the unit
+copies, so that the resets are controlled from the pins. ``test_mode`` is low in functional mode.
+The RTL ties ``scan_out`` low and leaves ``scan_en`` and ``scan_in`` unconnected, and the
+stitching replaces both.
+
+The tester holds both resets inactive, ``rst_n`` and ``ring_rst_n`` high, through scan shift.
+Shift needs neither reset, because every flip-flop takes its scan input while ``scan_en`` is high
+and none has an asynchronous reset. With the synchronizers bypassed, a reset pin would otherwise
+reach the ready outputs that it gates through one combinational path, for which the two port
+budgets of shift mode leave no time. Shift-mode timing therefore takes both resets as constant
+high.
 
 Floorplan
 =========
@@ -853,10 +871,13 @@ The die is a 3:2 bounding box, *W* wide and *H* = 2\ *W*/3 high, with its northe
 removed for the flash ECC block. The notch is 0.4\ *W* wide and 0.45\ *H* high. It has no rows,
 no placement and no routing, and its two edges carry no pins.
 
-The trial outline is 318 × 212 um, with a notch of 127 × 95 um. Its area is 55,281 um², of which
-the macros take 23,408 um² and the eight bank channels 9,072 um², which leaves 22,801 um² free.
-At 52% utilization that holds 11,857 um² of placed cells, against the estimate of about
-11,400 um².
+The trial outline is 318 × 212 um, with a notch of 127 × 95 um. The plan counted its free area
+as the L (55,281 um²) less the macros (23,408 um²) and the eight bank channels (9,072 um²), which
+leaves 22,801 um² and at 52% would hold 11,857 um² of placed cells, against the estimate of about
+11,400 um². That count left out the core margin, the bank halos, the context store and the
+rounding of blocked areas to whole rows. The trial placement found 19,492 um² of free rows, which
+the scan-swapped cells alone filled to 65% (the run record Trial placement), so the outline is
+derived from the measured cell area as given under Freeze outline.
 
 Banks
 -----
@@ -864,8 +885,9 @@ Banks
 A bank is its two ``fakeram_256x128`` macros (16.72 × 84 um, pins on the left edge on M4), one
 of them mirrored, facing one channel between them. The channel is a placement keep-out of
 13.5 um that carries only the macros' pin wiring, so it is counted as halo, and the bank pitch is
-2 × 16.72 + 13.5 = 46.94 um, about 47 um. The request register, arbiter, output register and the
-macros' hold buffers sit at the channel's mouth. Neighbouring banks stand back to back. No macro
+2 × 16.72 + 13.5 = 46.94 um, or 46.98 um once each macro edge is rounded up to the site width.
+The request register, arbiter, output register and the macros' hold buffers sit at the channel's
+mouth. Neighbouring banks stand back to back. No macro
 is turned by 90 degrees, because its pins are horizontal M4 stubs.
 
 .. list-table::
@@ -944,21 +966,40 @@ joined to them by via stacks.
 Freeze outline
 --------------
 
-At RTL freeze the outline is set from the placed cell area *A*\ :sub:`cells` measured by the
-utilization script. The free area of the L is 0.82\ *WH* less the macros (23,408 um²) and the
-channels (9,072 um²), and it must equal *A*\ :sub:`cells` / 0.52. With *H* = 2\ *W*/3 this gives
+At RTL freeze the outline is set from the placed cell area *A*\ :sub:`cells` by
+``scripts/outline.py``, so that the cells fill 52% of the free area, the rows that the macros,
+their channels and their halos leave. The free area is the core inside a margin *m* of 1.08 um on
+every edge, less the notch, the two bank rows and the context store, each blocked area rounded up
+to whole rows of 0.27 um:
 
 .. math::
 
-   W = \sqrt{\frac{A_\mathrm{cells}/0.52 + 32480\ \mathrm{um^2}}{0.5467}}
+   A_\mathrm{free} = (W - 2m)(H - 2m) - 0.18\,WH - 2 \times 16613.9\ \mathrm{um^2}
+                     - 1906.6\ \mathrm{um^2}
 
-rounded up to the placement grid. The north row needs 0.6\ *W* >= 188 um, so *W* >= 313.3 um,
-and the corridor needs *H* − 2 × 84 um >= 20 um, so *H* >= 188 um. The first holds for
-*A*\ :sub:`cells` of about 11,020 um² or more. If the outline from 52% is too small for either
-bound, the floorplan is redesigned, and the utilization is not changed.
+A bank row blocks 194.724 × 85.32 um, four bank pitches and a halo of 6.804 um by the macro
+height and one margin, and the context store blocks 63.048 × 30.24 um. The terms are listed in
+Hustlewalk-ART floorplan, section Outline. The script starts from the height that the L would
+need with no macros, raises *H* one row at a time with *W* = 1.5\ *H* rounded up to the site
+width of 0.054 um, and stops at the first outline for which *A*\ :sub:`free` >=
+*A*\ :sub:`cells` / 0.52. With *W* = 1.5\ *H* exactly, the condition is
 
-The frozen RTL placed at 13,120.2 um² of cells in the earlier outline of 336.150 × 224.10 um,
-for which ``scripts/outline.py`` gives the freeze outline:
+.. math::
+
+   1.23\,H^2 - 5.4\,H + 4.67 \geq A_\mathrm{cells}/0.52 + 35134
+
+with *H* in um and the areas in um².
+
+The script then checks two bounds. The north row ends at 1.08 + 4 × 46.98 = 189.00 um and must
+end west of the notch, which starts at 0.6\ *W* − 1.08 um at the core edge, so *W* >= 316.8 um.
+Where the rows overlap, the corridor *H* − 2 × 1.08 − 2 × 84 um must be at least 20 um, so
+*H* >= 190.16 um. The script's outline meets the first bound for *A*\ :sub:`cells` of about
+9,650 um² or more and the second for about 4,310 um² or more. If the outline from 52% is too small
+for either bound, the floorplan is redesigned, and the utilization is not changed.
+
+The frozen RTL placed 13,120.2 um² of cells in the earlier outline of 336.150 × 224.10 um. At 52%
+these need 25,231.2 um² of free area, and the condition above gives *H* >= 223.73 um, so
+``scripts/outline.py 13120.2`` gives the freeze outline:
 
 .. list-table::
    :header-rows: 1
@@ -966,15 +1007,15 @@ for which ``scripts/outline.py`` gives the freeze outline:
 
    * - figure
      - value
-   * - die width
-     - 335.772 um
-   * - die height
+   * - die height *H*, on the row grid (829 rows)
      - 223.83 um
-   * - die area of the L (0.82 *WH*)
-     - 61,628 um²
-   * - free area at 52%
-     - 25,289 um²
-   * - end of the north row, and start of the notch
+   * - die width *W*, 1.5\ *H* on the site grid
+     - 335.772 um
+   * - die area of the bounding box, and of the L (0.82 *WH*)
+     - 75,156 um², 61,628 um²
+   * - free area, and the share that the cells fill
+     - 25,289 um², 51.9%
+   * - end of the north row, and start of the notch at the core edge
      - 189.00 um, 200.38 um
    * - corridor where the rows overlap
      - 53.67 um high over 42.23 um
@@ -1013,7 +1054,7 @@ Setup is met at SS, 0.63 V, 100 C, and hold at SS and FF, with a 5% on-chip vari
      - 55% of the ``clk`` period outside (611 ps).
    * - Ring ports
      - 50% of the ``ring_clk`` period outside (5 ns).
-   * - Every port in shift mode
+   * - Every port in shift mode except the resets, which the tester holds high
      - 50% of the period outside (5 ns).
    * - SRAM macro access
      - 218 ps typical, derated by 10% to 240 ps.
