@@ -3,12 +3,12 @@
 
 Usage: check_gds_shapes.py DATABASE.odb STREAM.gds
 
-The database gives the rectangles of the signal wires and their vias, of the supply wires and
-their vias, and of the top-level pins. The GDS gives the shapes of the top cell and of its via
-cells, on the drawn datatype, without the cells of the library and the memories. A database
-shape is missing when the GDS's metal on its layer does not cover it whole, and a GDS shape is
-extra when the database's metal does not cover it whole. The plain counts of the two sides
-differ, since the stream draws a wire of several segments as one path.
+The database gives the rectangles of the signal wires, their vias and the detailed router's
+patches, of the supply wires and their vias, and of the top-level pins. The GDS gives the shapes
+of the top cell and of its via cells, on the drawn datatype, without the cells of the library
+and the memories. A database shape is missing when the GDS's metal on its layer does not cover
+it whole, and a GDS shape is extra when the database's metal does not cover it whole. The plain
+counts of the two sides differ, since the stream draws a wire of several segments as one path.
 
 Runs under OpenROAD's Python (it starts it if plain python3 runs it). Exits with 1 on any
 missing or extra shape, and on anything that it cannot read or compare.
@@ -117,6 +117,44 @@ for net in block.getNets():
                 add_via(shape.getTechVia() or shape.getVia(), x, y)
             else:
                 add(shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+
+# router patches
+# The path iterator passes over the detailed router's patches (RECT in the DEF's wiring), so each
+# wire is decoded a second time for them. The decoder's getRect takes output references that the
+# Python binding cannot fill, so the four offsets are read from the wire's data after the opcode.
+# The opcode values are those of the database's wire encoding, and any other sequence stops.
+RECT_OPCODE = 14
+OPERAND_OPCODE = 11
+OPCODE_MASK = 0x1F
+patches = 0
+decoder = odb.dbWireDecoder()
+path_starts = (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE)
+for net in block.getNets():
+    wire = net.getWire()
+    if wire is None:
+        continue
+    decoder.begin(wire)
+    point = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode in path_starts:
+            point = None
+        elif opcode == odb.dbWireDecoder.POINT:
+            point = decoder.getPoint()
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif opcode == odb.dbWireDecoder.RECT:
+            index = decoder.getJunctionId()
+            codes = [wire.getOpcode(index + step) & OPCODE_MASK for step in range(4) if index + step < wire.length()]
+            if point is None or codes != [RECT_OPCODE] + [OPERAND_OPCODE] * 3:
+                stop(f"cannot read the patch at wire index {index} of {net.getName()}")
+            x0, y0, x1, y1 = (wire.getData(index + step) for step in range(4))
+            x, y = point
+            add(decoder.getLayer(), x + min(x0, x1), y + min(y0, y1), x + max(x0, x1), y + max(y0, y1))
+            patches += 1
+print(f"check_gds_shapes: {patches} router patches in the database")
 
 # supply wires and their vias
 for net in block.getNets():
