@@ -27,6 +27,25 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set mouth_depth [expr {round(16.0 * $dbu)}]
 set die_middle [expr {[[$block getDieArea] yMax] / 2}]
 set held {}
+
+# The cells are spread over the box on a grid, filled column by column in name order, and held
+# there through global placement.
+proc hold_in_box {cells x0 y0 x1 y1} {
+  set count [llength $cells]
+  set columns [expr {int(ceil(sqrt($count * double($x1 - $x0) / ($y1 - $y0))))}]
+  set rows [expr {int(ceil(double($count) / $columns))}]
+  set step_x [expr {($x1 - $x0) / $columns}]
+  set step_y [expr {($y1 - $y0) / $rows}]
+  set index 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cells] {
+    set x [expr {$x0 + ($index / $rows) * $step_x}]
+    set y [expr {$y0 + ($index % $rows) * $step_y}]
+    $inst setLocation [expr {$x - $x % $::site_width}] [expr {$y - $y % $::row_height}]
+    $inst setPlacementStatus FIRM
+    lappend ::held $inst
+    incr index
+  }
+}
 for {set bank 0} {$bank < 8} {incr bank} {
   set pattern "g_bank\\\\\\\[$bank\\\\\\\].*"
   set macros {}
@@ -54,25 +73,44 @@ for {set bank 0} {$bank < 8} {incr bank} {
     set y0 $top
   }
 
-  # a grid over the mouth, filled column by column in name order
-  set count [llength $logic]
-  set columns [expr {int(ceil(sqrt($count * double($x1 - $x0) / $mouth_depth)))}]
-  set rows [expr {int(ceil(double($count) / $columns))}]
-  set step_x [expr {($x1 - $x0) / $columns}]
-  set step_y [expr {$mouth_depth / $rows}]
-  set index 0
-  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $logic] {
-    set x [expr {$x0 + ($index / $rows) * $step_x}]
-    set y [expr {$y0 + ($index % $rows) * $step_y}]
-    $inst setLocation [expr {$x - $x % $site_width}] [expr {$y - $y % $row_height}]
-    $inst setPlacementStatus FIRM
-    lappend held $inst
-    incr index
-  }
+  hold_in_box $logic $x0 $y0 $x1 [expr {$y0 + $mouth_depth}]
   puts [format "place: bank %d holds %d cells at its mouth, %.1f to %.1f um by %.1f to %.1f um" \
-    $bank $count [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] \
+    $bank [llength $logic] [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] \
     [expr {double($y0) / $dbu}] [expr {double($y0 + $mouth_depth) / $dbu}]]
 }
+
+# return stations
+# Left free, the placer put both row stations and the corner station of the return path into the
+# corridor at the inner corner, over the mouths of banks 3 to 5, where with the bank logic they
+# overflowed every layer. The corner station is held in a strip along the lanes' east edge below
+# the corridor, beside the fetch buffer, and the south row's station east of the inner corner,
+# between the south row's mouths and the notch. The south station's bus to the corner then runs
+# over the south row's macros on M5 to M7, which the macros leave free, and not through the
+# corridor.
+proc station_cells {expression} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    if {[regexp $expression [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  if {![llength $cells]} {
+    error "place: no cell matches $expression"
+  }
+  return $cells
+}
+
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+set corner_box [list [um 124.0] [um 4.0] [um 139.0] [um 84.0]]
+set south_box [list [um 212.0] [um 101.6] [um 300.0] [um 121.6]]
+set corner [station_cells {^u_ret_xbar\.(g_lane\\\[\d\\\]\.corner_line|return_)}]
+set south [station_cells {^u_ret_xbar\.g_lane\\\[\d\\\]\.(g_row\\\[1\\\]\.row_line|station_valid\\\[1\\\])}]
+hold_in_box $corner {*}$corner_box
+hold_in_box $south {*}$south_box
+puts "place: [llength $corner] corner station cells held at $corner_box, [llength $south] south station cells at $south_box"
 
 # global placement
 # The timing-driven mode repairs the whole design inside every one of its passes, which does not
