@@ -29,9 +29,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 
 # The stock via arrays break the cut spacing rules above M6, so the stacks get a wider cut pitch.
 # A stack's pads are as wide as its cut array, and seven cuts across an M9 strap made M7 pads
-# wider than the 0.64 um that M7 allows, so the arrays stop at six columns. At a pitch of 0.114 um
-# the five cuts on a partly covered macro pin made an M5 pad of 0.48 um, an even multiple of the
-# least M5 width, which the rules forbid, so the pitch is 0.116 um.
+# wider than the 0.64 um that M7 allows, so the macro stacks stop at six columns. At a pitch of
+# 0.114 um the five cuts on a partly covered macro pin made an M5 pad of 0.48 um, an even multiple
+# of the least M5 width, which the rules forbid, so the pitch is 0.116 um.
+# The core stacks have two columns. With six, their pads on M3 to M7 blocked two vertical tracks in
+# every 7.2 um under the straps and the inner corner overflowed, while the rails draw little
+# current through each stack.
 set stack_pitch {0.116 0.116}
 set stack_columns 6
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_pitch -max_columns 2
