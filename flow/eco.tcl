@@ -29,9 +29,10 @@ proc report_slack {stage} {
 report_slack eco
 report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_electrical_before.rpt
 
-# A round runs only on a clean route. While the router still lists violations, another detailed
-# route of the whole block takes the better part of an hour an iteration and would only move
-# them, so the routed database passes on unchanged.
+# A round runs only on a route with at most a few hundred violations. The round's own detailed
+# route works on them along with the changed nets. With thousands, another detailed route of the
+# whole block takes the better part of an hour an iteration and would only move them, so the
+# routed database passes on unchanged.
 set markers 0
 set drc [open $reports/5_2_route_drc.rpt]
 foreach line [split [read $drc] "\n"] {
@@ -41,7 +42,7 @@ foreach line [split [read $drc] "\n"] {
 }
 close $drc
 puts "eco: the route has $markers violations"
-set repaired [expr {$markers == 0}]
+set repaired [expr {$markers <= 300}]
 if {$repaired} {
   # cells and connections before the round
   # The scan enable is left free, as in the earlier repairs, so that hold repair covers the shift
