@@ -197,9 +197,10 @@ final-picture: $(BUILD)/final.png
 $(BUILD)/final.png: $(BUILD)/final.odb scripts/layout_picture.py
 	python3 scripts/layout_picture.py $< $@ 2>&1 | tee $(LOGS)/6_picture.log
 
-# sign-off: the installed command on the final layout, then the project's own checks
+# sign-off: the installed command on the final layout, its figures kept in runs/signoff.csv, then
+# the project's own checks
 signoff: $(BUILD)/final.gds views
-	signoff run signoff/art_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/art_top 2>&1 | tee $(LOGS)/signoff.log
+	signoff run signoff/art_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/art_top 2>&1 | tee $(LOGS)/signoff.log
 	$(MAKE) --no-print-directory -k check-scan check-x check-vt check-util check-banks check-final-floorplan \
 	  check-gds check-abstract check-pin-order
 
