@@ -103,6 +103,24 @@ it is an estimate. A dash means that the run did not reach the stage that gives 
      - 82
      - -
      - 13,096.7 at placement
+   * - Congestion trial J, corner and south return stations held
+     - 4077288
+     - global route, detailed route iteration 0
+     - -0.009
+     - -
+     - -0.040
+     - 0
+     - -
+     - 13,022.6 at placement
+   * - Congestion trial K, trial J and the north station held
+     - 4077288 with the north station's box
+     - global route
+     - -0.026
+     - -
+     - -0.051
+     - 44
+     - -
+     - 13,035.8 at placement
 
 Records
 -------

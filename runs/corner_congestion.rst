@@ -141,6 +141,69 @@ iteration 3, where the first pass had 123,273 and 41,154 (record Third pass). Th
 markers still gather in the inner corner, so the corner needs more room or fewer wires before a
 whole route can be expected to close.
 
+Return stations
+===============
+
+Trial G's corner still held three 768-bit register stages of the return path. Left free, the
+placer had put the north station at the north mouths of banks 2 and 3 (mean x 158.6 um, y 125.5
+um), the corner station in the corridor (161.0, 108.9) and the south station east of it (210.2,
+109.1), all inside x 113 to 236 um and y 88 to 137 um, together with the mouth logic of banks 3
+to 5. The south station's 768 outputs and the fetch buffer's data met the corner station there,
+and the corner station's outputs left it again for the lanes.
+
+The placement script now holds two stations in boxes through global placement, as it holds the
+bank logic at the mouths, and the placer moves the rest around them. The corner station and the
+return valid and error registers stand in a strip along the lanes' east edge below the corridor,
+x 124 to 139 um and y 4 to 84 um, beside the fetch buffer. The south station stands between the
+south row's mouths and the notch, x 212 to 300 um and y 101.6 to 121.6 um, where the bank logic
+of the row leaves room. Its bus to the corner station then runs over the south row's macros on M5
+to M7, which the macros leave free, and not along the corridor. Trial K also held the north
+station under the north mouths of banks 1 and 2.
+
+Both trials started from trial G's power grid and ran on 4 threads, with the scan chain order of
+the time, which changes no wire of the global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - overflow
+     - corner M3 / M5 / M7
+     - setup / hold (ns)
+     - wire length (um)
+   * - G
+     - none
+     - 82
+     - 82% / 71% / 36%
+     - -0.060 / -0.030
+     - 1,644,067
+   * - J
+     - corner and south stations held
+     - 0
+     - 75% / 66% / 45%
+     - -0.009 / -0.032
+     - 1,643,196
+   * - K
+     - J and the north station held
+     - 44
+     - 77% / 65% / 35%
+     - -0.026 / -0.025
+     - 1,750,129
+
+Trial J is the first global route of the design with no GCell over capacity, and it is the flow
+now. Its wire length is that of trial G, so the stations' wires only moved out of the corridor.
+Holding the north station as well cost 6.5% more wire, since the north banks return into the
+lanes below them and the held station pulled that traffic sideways. The inner corner is still
+the fullest window, with 87% of M2 and 82% of M6 used, and the heat map below shows it.
+
+.. image:: congestion_stations.png
+   :alt: global-route usage of trial J
+
+A detailed route of trial J on 10 threads, bounded at two iterations to judge it, listed 71,274
+violations after iteration 0, where trial G's third pass had 79,948. It was stopped during
+iteration 1 to give its cores to the fourth pass, which routes the same placement.
+
 Not run or unchecked
 ====================
 
