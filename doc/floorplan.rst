@@ -186,11 +186,13 @@ Every bank has the same stations, so every bank returns its line 6 cycles after 
 leaves the lane's ``REQ`` slot at edge 0, is taken by the bank's request register at its mouth at
 edge 1, reaches the macros at edge 2 and the bank's output register at edge 3, and passes the row
 station of its bank row at edge 4 and the corner station of its lane at edge 5, to reach ``OPD``
-at edge 6 (the specification, section Lane pipeline). In the final placement the row station of
-the north row lies below bank 3, at x = 158 to 159 and y = 125 to 126, and that of the south row
-north of bank 5's mouth, at x = 207 to 212 and y = 101 to 114, beside the inner corner. The
-corner stations lie at x = 159 to 163 and y = 100 to 116, beside the lanes' ``OPD`` registers.
-These are the centres of the register groups.
+at edge 6 (the specification, section Lane pipeline). The placement script holds the corner
+stations in a strip along the lanes' east edge below the corridor, from x = 124 to 139 and y = 4
+to 84, and the south row's station between the south row's mouths and the notch, from x = 212 to
+300 and y = 101.6 to 121.6. The north row's station is left to the placer. In the fourth pass's
+placement the north row's station lies below bank 3 at x = 143, y = 122, the south row's at
+x = 252, y = 111, and the corner stations at x = 131, y = 43, below the lanes' ``OPD`` registers
+at x = 109 to 119 and y = 17 to 76. These are the centres of the register groups.
 
 The testbench's bank run measures each bank on the routed netlist. It times a one-line lookup on
 an idle engine from its handshake to ``result_valid`` and subtracts the 4 cycles of intake, the 3
@@ -276,15 +278,18 @@ Inner corner
 ============
 
 The inner corner of the L is at x = 201.463, y = 123.107. The rows overlap west of it, from
-x = 146.5 to 189.0, and the south row station, the corner stations and the south row's node-write
-station (at x = 174, y = 93) all lie within 50 um of it. The plan puts the lanes below the north
-row, which returns straight down into them, and the corner stations on the lanes' east edge, so
-that only the south row's merged buses cross the overlap (Hustlewalk-ART design review, DR-9).
-In the final placement the lanes' cells spread from the host region to the corner, with their
-``OPD`` registers beside the corner stations.
+x = 146.5 to 189.0, with a corridor 53.6 um high between them. The plan puts the lanes below the
+north row, which returns straight down into them, and the corner stations on the lanes' east edge,
+so that only the south row's merged buses cross the overlap (Hustlewalk-ART design review, DR-9).
+Left to the placer, both row stations and the corner stations had gathered in the corridor, and
+no global route of the corner came out under capacity (record Congestion at the inner corner).
+With the stations held as given under Bank figures, the south row's buses run over the south
+row's macros on M5 to M7, which the macros leave free, to the corner stations below the
+corridor, and the corridor carries the bank logic of the mouths, the node-write bus and the
+request buses.
 
 Usage of the global route in the window from x = 161.5 to 201.5 um and y = 83.1 to 123.1 um,
-first full pass, ``scripts/congestion.py``:
+from ``scripts/congestion.py`` on the first full pass and on the fourth pass (commit 9ca29cf):
 
 .. list-table::
    :header-rows: 1
@@ -297,30 +302,52 @@ first full pass, ``scripts/congestion.py``:
      - M5
      - M6
      - M7
-   * - inner corner, mean usage
+   * - inner corner, mean usage, first pass
      - 89%
      - 90%
      - 91%
      - 88%
      - 85%
      - 67%
-   * - inner corner, GCells over capacity
+   * - inner corner, GCells over capacity, first pass
      - 19
      - 27
      - 16
      - 7
      - 22
      - 2
-   * - whole die, mean usage
+   * - whole die, mean usage, first pass
      - 81%
      - 83%
      - 77%
      - 72%
      - 50%
      - 49%
+   * - inner corner, mean usage, fourth pass
+     - 87%
+     - 77%
+     - 86%
+     - 69%
+     - 80%
+     - 44%
+   * - inner corner, GCells over capacity, fourth pass
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - whole die, mean usage, fourth pass
+     - 82%
+     - 79%
+     - 78%
+     - 65%
+     - 49%
+     - 42%
 
-The whole die had 261 GCells over capacity. Most of the detailed router's violations and of the
-DRC markers of that run lie around x = 200 um and y = 95 um, in this window.
+The first pass had 261 GCells over capacity on the whole die, and most of the detailed router's
+violations and of its DRC markers lay around x = 200 um and y = 95 um, in this window. The fourth
+pass had 4, none of them in the window.
 
 Channels and keep-outs
 ======================
