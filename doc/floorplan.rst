@@ -289,7 +289,7 @@ corridor, and the corridor carries the bank logic of the mouths, the node-write 
 request buses.
 
 Usage of the global route in the window from x = 161.5 to 201.5 um and y = 83.1 to 123.1 um,
-from ``scripts/congestion.py`` on the first full pass and on the fourth pass (commit 9ca29cf):
+from ``scripts/congestion.py`` on the first full pass and on the fourth pass (commit 6429cc1):
 
 .. list-table::
    :header-rows: 1
