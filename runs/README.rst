@@ -121,6 +121,15 @@ it is an estimate. A dash means that the run did not reach the stage that gives 
      - 44
      - -
      - 13,035.8 at placement
+   * - Fourth pass, clean clone, return stations held and chain order mended
+     - 6429cc1
+     - detailed route, iteration 40 of 64, still running
+     - -0.051 at global route
+     - -
+     - -0.076 at global route
+     - 4
+     - -
+     - 13,022.6 at placement
 
 Records
 -------
@@ -134,3 +143,4 @@ Records
 * `Congestion at the inner corner <corner_congestion.rst>`_
 * `Timing correlation of the ECO stage <timing_correlation.rst>`_
 * `Third pass <third_pass.rst>`_
+* `Fourth pass <fourth_pass.rst>`_
