@@ -34,10 +34,14 @@ report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_elec
 # whole block takes the better part of an hour an iteration and would only move them, so the
 # routed database passes on unchanged.
 set markers 0
+set marked {}
 set drc [open $reports/5_2_route_drc.rpt]
 foreach line [split [read $drc] "\n"] {
   if {[string match "violation type:*" $line]} {
     incr markers
+  }
+  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+    dict set marked $name 1
   }
 }
 close $drc
@@ -141,6 +145,16 @@ if {$repaired} {
   filler_placement $::env(FILL_CELLS)
   global_connect
 
+  # nets at the route's markers
+  # The router's last iterations left these where they were, so their wires are drawn afresh
+  # with the changed nets. The supply nets keep their grid.
+  dict for {name -} $marked {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched $name $net
+    }
+  }
+
   # route of the changed nets
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
@@ -150,8 +164,47 @@ if {$repaired} {
   puts "eco: [dict size $touched] nets routed again"
   global_route -end_incremental -allow_congestion -congestion_iterations 10 -verbose
   set_thread_count $::env(ROUTE_THREADS)
-  detailed_route -output_drc $reports/5_3_eco_drc.rpt \
-    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
+  # The router can stop on a pin without an access point (DRT-1231) on a net that the round did
+  # not touch. That net's wires are destroyed as well and the route is run again.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $reports/5_3_eco_drc.rpt \
+        -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set stopped {}
+    foreach line [split $log "\n"] {
+      if {![string match {\[ERROR DRT-*} $line]} {
+        continue
+      }
+      foreach {- pin} [regexp -all -inline {([^\s(]+/[^\s(.]+)} $line] {
+        set iterm [$block findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          dict set stopped [[$iterm getNet] getName] [$iterm getNet]
+        }
+      }
+      foreach {- name} [regexp -all -inline {net (\S+?)\.?(?:\s|$)} $line] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+          dict set stopped $name $net
+        }
+      }
+    }
+    if {$attempt >= 3 || [dict size $stopped] == 0} {
+      error "eco: detailed route stopped ($message) with no net to route again"
+    }
+    dict for {name net} $stopped {
+      puts "eco: $message on net $name, whose wires are destroyed"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
 } else {
   puts "eco: no repair round while the route has violations"
 }
