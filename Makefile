@@ -7,6 +7,8 @@ SYNTH_CORES ?= $(NUM_CORES)
 PLACE_CORES ?= $(NUM_CORES)
 SIGNOFF_JOBS ?= 4
 ROUTE_ITERATIONS ?= 64
+ECO_ROUTE_ITERATIONS ?= 24
+CHECK_CORES ?= 2
 
 # freeze outline, in um, from scripts/outline.py with the cell area placed at RTL freeze
 DIE_WIDTH ?= 335.772
@@ -31,7 +33,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 OPENROAD := openroad -no_init -no_splash -exit
 STAGE_ENV = BUILD_DIR=$(BUILD_PATH) PROJECT_ROOT=$(CURDIR) DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT)
 
-.PHONY: all synth floorplan place stitch cts repair groute route eco final gds views final-picture signoff picture check-scan check-x check-vt check-util check-banks check-final-floorplan check-gds check-abstract pin-order check-pin-order bench-lanes check-sdc check-floorplan check-grid early ci ci-flow clean FORCE
+.PHONY: all synth floorplan place stitch cts repair groute route eco final gds views final-picture signoff signoff-run picture check-scan check-x check-vt check-util check-banks check-final-floorplan check-gds check-abstract pin-order check-pin-order bench-lanes check-sdc check-floorplan check-grid early ci ci-flow clean FORCE
 
 all: place
 
@@ -134,7 +136,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_groute.odb $(BUILD)/digest/route
 eco: $(BUILD)/5_3_eco.odb
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/digest/eco
-	$(STAGE_ENV) ROUTE_THREADS=$(NUM_CORES) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+	$(STAGE_ENV) ROUTE_THREADS=$(NUM_CORES) ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) $(OPENROAD) -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
 
 # layout picture, also kept with the run records
 picture: $(BUILD)/3_place.png
@@ -197,12 +199,16 @@ final-picture: $(BUILD)/final.png
 $(BUILD)/final.png: $(BUILD)/final.odb scripts/layout_picture.py
 	python3 scripts/layout_picture.py $< $@ 2>&1 | tee $(LOGS)/6_picture.log
 
-# sign-off: the installed command on the final layout, its figures kept in runs/signoff.csv, then
-# the project's own checks
-signoff: $(BUILD)/final.gds views
+# sign-off: the installed command on the final layout, its figures kept in runs/signoff.csv, beside
+# the views and the project's own checks, which take CHECK_CORES
+OWN_CHECKS := check-scan check-x check-vt check-util check-banks check-final-floorplan check-gds check-abstract \
+	check-pin-order
+
+signoff: $(BUILD)/final.gds
+	$(MAKE) --no-print-directory -k -j 4 NUM_CORES=$(CHECK_CORES) signoff-run views $(OWN_CHECKS)
+
+signoff-run: $(BUILD)/final.gds
 	signoff run signoff/art_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/art_top 2>&1 | tee $(LOGS)/signoff.log
-	$(MAKE) --no-print-directory -k check-scan check-x check-vt check-util check-banks check-final-floorplan \
-	  check-gds check-abstract check-pin-order
 
 # own checks of the sign-off run
 # The netlist checks take the final netlist, and the utilization check the placed database, since

@@ -10,9 +10,10 @@ set reports $build/reports
 file mkdir $reports
 
 # extracted timing
-# Nets that the repair changes are estimated from their placement, and every other net keeps
-# its extracted parasitics.
-estimate_parasitics -placement
+# No estimate is made before the extracted parasitics are read. With placement estimates set, the
+# repair stops after the incremental global route starts (EST-0104). The repair then times the
+# nets that it changes by wire load models (EST-0027), and the figures after the round come from
+# a new extraction.
 read_extraction $build/5_2_route.odb $build/5_2_route.spef
 set ::clock_tree_built 1
 read_constraints $project/constraints/art_top.func.sdc
@@ -47,12 +48,82 @@ foreach line [split [read $drc] "\n"] {
 close $drc
 puts "eco: the route has $markers violations"
 set repaired [expr {$markers <= 300}]
+
+# port registers
+# Registers on a port path must stay within 5% of the period of the mean clock arrival. On the
+# extracted tree of a routed trial the interface units near the clock's entry arrived up to 46 ps
+# early, which the tree builder's placement estimates did not show. In the repair round the early
+# registers of a leaf get a buffer of their own, and a register more than 30 ps late moves to the
+# input of its leaf buffer, which can leave it early for a later round. Both stay behind their
+# clock gate.
+proc port_registers {} {
+  set names [lmap port [all_inputs] {get_full_name $port}]
+  set inputs [get_ports [lsearch -all -inline -not -regexp $names {^(clk|ring_clk)$}]]
+  set found {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    if {![$pin is_top_level_port]} {
+      dict set found [sta::sta_to_db_inst [$pin instance]] 1
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {![$pin is_top_level_port]} {
+      dict set found [sta::sta_to_db_inst [$pin instance]] 1
+    }
+  }
+  set registers {}
+  dict for {inst -} $found {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set clocks [get_property [get_pins $name/CLK] clocks]
+    if {[llength $clocks] == 1 && [get_name $clocks] eq "clk"} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+proc clock_offsets {registers edge} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      continue
+    }
+    set total [expr {$total + [get_property $pin $edge]}]
+    incr count
+  }
+  set mean [expr {$total / $count}]
+  return [lmap inst $registers {
+    list $inst [expr {[get_property [get_pins [$inst getName]/CLK] $edge] - $mean}]
+  }]
+}
+
+proc report_port_registers {stage registers} {
+  foreach {corner edge} {slow arrival_max_rise fast arrival_min_rise} {
+    set offsets [lmap entry [clock_offsets $registers $edge] {lindex $entry 1}]
+    set over [llength [lsearch -all -inline -not [lmap offset $offsets {expr {abs($offset) > 30.0}}] 0]]
+    puts [format "%s: %s port registers from %.1f to %.1f ps of the mean, %d of %d beyond 30 ps" \
+      $stage $corner [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $over [llength $offsets]]
+  }
+}
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set ports [port_registers]
+report_port_registers "eco: route" $ports
+
 if {$repaired} {
   # cells and connections before the round
   # The scan enable is left free, as in the earlier repairs, so that hold repair covers the shift
   # paths too.
   unset_case_analysis [get_ports scan_en]
-  set block [ord::get_db_block]
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -79,6 +150,50 @@ if {$repaired} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental -allow_congestion -congestion_iterations 10
+
+  set balance 0
+  set raised 0
+  foreach round {1 2 3} {
+    set early {}
+    foreach entry [clock_offsets $ports arrival_max_rise] {
+      lassign $entry inst offset
+      set net [[$inst findITerm CLK] getNet]
+      if {$offset < -30.0} {
+        dict lappend early [$net getName] $inst
+      } elseif {$offset > 30.0 && $round == 1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          continue
+        }
+        set clock [$inst findITerm CLK]
+        $clock disconnect
+        $clock connect [[[$driver getInst] findITerm A] getNet]
+        incr raised
+      }
+    }
+    dict for {name members} $early {
+      set sum_x 0
+      set sum_y 0
+      set loads {}
+      foreach inst $members {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        lappend loads [get_pins [$inst getName]/CLK]
+      }
+      incr balance
+      set location [list [expr {$sum_x / [llength $members] / $dbu}] [expr {$sum_y / [llength $members] / $dbu}]]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $name] -load_pins $loads \
+        -location $location -buffer_name port_clock_$balance -net_name port_clock_net_$balance
+    }
+    foreach net [$block getNets] {
+      if {[string match port_clock_net_* [$net getName]]} {
+        $net setSigType CLOCK
+      }
+    }
+    report_port_registers "eco: balance round $round, $balance buffers, $raised raised" $ports
+  }
+
   repair_design -slew_margin 20 -cap_margin 20
 
   # setup
@@ -109,7 +224,6 @@ if {$repaired} {
   }
   set status {}
   set hold_cells {}
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [$inst getMaster]
@@ -217,6 +331,7 @@ if {$repaired} {
 }
 set_case_analysis 0 [get_ports scan_en]
 report_slack eco
+report_port_registers "eco: after the round" $ports
 report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_electrical.rpt
 report_checks -path_delay max -scenes slow -fields {slew cap fanout input_pins} -digits 1 > $reports/5_3_eco_setup.rpt
 report_checks -path_delay min -scenes fast -fields {slew cap fanout input_pins} -digits 1 > $reports/5_3_eco_hold.rpt
