@@ -151,6 +151,53 @@ if {$repaired} {
   }
   global_route -start_incremental -allow_congestion -congestion_iterations 10
 
+  # port buffers
+  # Sign-off wants a buffer at each port that switches, and placement repair left some ports on
+  # combinational logic. Registers, macros, buffers and delay cells may stand on a port's net. Such an input gets a buffer at its pin that takes over every load,
+  # and such an output a buffer at its pin from its driver. The port keeps a net of its own name,
+  # since a net that keeps a port's name without the port reads as that port in a written netlist.
+  set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set buffered {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getSigType] ne "SIGNAL" || $name in {clk ring_clk}} {
+      continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![regexp {^(BUF|INV|HB)} [$master getName]] && ![$master isSequential] && ![$master isBlock]} {
+        incr logic
+      }
+    }
+    if {!$logic} {
+      continue
+    }
+    lappend buffered $name
+    set box [$bterm getBBox]
+    set buffer [odb::dbInst_create $block $buffer_master port_buffer_[llength $buffered]]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set inner [odb::dbNet_create $block port_buffer_net_[llength $buffered]]
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      $net rename port_buffer_input_[llength $buffered]
+      $inner rename $name
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+      $bterm disconnect
+      $bterm connect $inner
+    }
+  }
+  puts "eco: [llength $buffered] ports given a buffer: [join $buffered {, }]"
+
   set balance 0
   set raised 0
   foreach round {1 2 3} {
