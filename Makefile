@@ -8,6 +8,7 @@ PLACE_CORES ?= $(NUM_CORES)
 SIGNOFF_JOBS ?= 4
 ROUTE_ITERATIONS ?= 64
 ECO_ROUTE_ITERATIONS ?= 24
+ECO_REPAIR ?= 1
 CHECK_CORES ?= 2
 
 # freeze outline, in um, from scripts/outline.py with the cell area placed at RTL freeze
@@ -136,7 +137,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_groute.odb $(BUILD)/digest/route
 eco: $(BUILD)/5_3_eco.odb
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/digest/eco
-	$(STAGE_ENV) ROUTE_THREADS=$(NUM_CORES) ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) $(OPENROAD) -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+	$(STAGE_ENV) ROUTE_THREADS=$(NUM_CORES) ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
 
 # layout picture, also kept with the run records
 picture: $(BUILD)/3_place.png

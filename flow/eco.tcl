@@ -33,7 +33,7 @@ report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_elec
 # A round runs only on a route with at most a few hundred violations. The round's own detailed
 # route works on them along with the changed nets. With thousands, another detailed route of the
 # whole block takes the better part of an hour an iteration and would only move them, so the
-# routed database passes on unchanged.
+# routed database passes on unchanged, as it does with ECO_REPAIR set to 0.
 set markers 0
 set marked {}
 set drc [open $reports/5_2_route_drc.rpt]
@@ -47,7 +47,7 @@ foreach line [split [read $drc] "\n"] {
 }
 close $drc
 puts "eco: the route has $markers violations"
-set repaired [expr {$markers <= 300}]
+set repaired [expr {$::env(ECO_REPAIR) && $markers <= 300}]
 
 # port registers
 # Registers on a port path must stay within 5% of the period of the mean clock arrival. On the
