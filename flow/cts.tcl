@@ -33,6 +33,76 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins held off the tree"
 
+# gate clones
+# A gate's enable is checked against the gate's own clock, which runs ahead of its registers by
+# the tree below the gate. At the fourth pass's global route the fetch buffer's gate was clocked
+# 240 ps before its 256 registers, and its enable path from axi_rvalid missed setup. Before the
+# tree is built, each gate's registers are split by position into groups of at most 64, and each
+# group beyond the first gets a clone of the gate at its centre, on the same enable, so that the
+# tree below each gate stays shallow.
+proc split_group {members} {
+  if {[llength $members] <= 64} {
+    return [list $members]
+  }
+  set xs [lmap iterm $members {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $members {lindex [[$iterm getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $members {
+    list $iterm [lindex [[$iterm getInst] getLocation] $axis]
+  }]]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_group [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]] \
+    [split_group [lmap entry [lrange $sorted $half end] {lindex $entry 0}]]]
+}
+
+set clone_count 0
+set gate_count 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set sinks [lsearch -all -inline -not [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? $iterm : ""}
+  }] {}]
+  if {[llength $sinks] <= 64} {
+    continue
+  }
+  incr gate_count
+  foreach group [lrange [split_group $sinks] 1 end] {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    incr clone_count
+    set clone [odb::dbInst_create $block [$gate getMaster] gate_clone_$clone_count]
+    $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $clone setPlacementStatus PLACED
+    foreach pin {CLK ENA SE} {
+      set net [[$gate findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$clone findITerm $pin] connect $net
+      }
+    }
+    set output [odb::dbNet_create $block gate_clone_net_$clone_count]
+    $output setSigType CLOCK
+    [$clone findITerm GCLK] connect $output
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+}
+puts "cts: $gate_count gates with $clone_count clones"
+
+# The enables now drive every clone of their gate, and are buffered again.
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement {100 100}
+
 # clock trees
 # LVT buffers give the tree its speed. The sinks are clustered so that the leaves stay short
 # under the dense register rows of the lanes.

@@ -131,6 +131,16 @@ it is an estimate. A dash means that the run did not reach the stage that gives 
      - -
      - 13,022.6 at placement
 
+   * - Gate clones, on the fourth pass's stitched database
+     - 8f2359b with the clones
+     - global route
+     - -0.003
+     - -
+     - -0.044
+     - 0
+     - -
+     - 14,967.9 at global route
+
 Records
 -------
 
@@ -144,3 +154,4 @@ Records
 * `Timing correlation of the ECO stage <timing_correlation.rst>`_
 * `Third pass <third_pass.rst>`_
 * `Fourth pass <fourth_pass.rst>`_
+* `Gate clones <gate_clones.rst>`_
