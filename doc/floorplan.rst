@@ -7,8 +7,9 @@ This note gives the floorplan of ``art_top`` as ``flow/floorplan.tcl``, ``flow/p
 of the reference of the specification, whose section Floorplan gives the plan that these scripts
 carry out. Coordinates are in um from the southwest corner of the die.
 
-Measured figures come from the run recorded as the first full pass, at commit 8a16a51, whose RTL
-is the frozen RTL, and were read from its final database and reports. That run is not signed off.
+Measured figures come from the release run of release 1.0, at commit 8f2359b on the fourth pass's
+routed database, or, where a table says so, from the first full pass at commit 8a16a51. Both have
+the frozen RTL, and neither is signed off.
 Figures that rest on the abstract SRAM models are marked as estimates.
 
 Outline
@@ -206,7 +207,9 @@ placement, for the farthest of the three lanes. The request runs from the lane's
 the bank's request register. The return runs from the bank's output register through the row
 station and the corner station to ``OPD``.
 
-Bank figures, first full pass, commit 8a16a51, ``make check-banks`` on the final netlist:
+Bank figures. Latency and bandwidth come from the release run, commit 8f2359b, ``make
+check-banks`` on the final netlist, and the first full pass, commit 8a16a51, gave the same. The
+stations and distances are those of the first full pass's placement:
 
 .. list-table::
    :header-rows: 1
@@ -426,8 +429,8 @@ at 0.114 um with no limit on the columns (the run record Chain order, grid vias 
 platform gives M8 and M9 no resistance, so ``flow/pdn.tcl`` sets them from the extraction
 rules.
 
-Static IR drop, first full pass, sign-off at TT on the testbench's workload, every M9 pin an ideal
-source (estimates, since the macros' power rests on their abstract models and on the
+Static IR drop, release run, commit 8f2359b, sign-off at TT on the testbench's workload, every M9
+pin an ideal source (estimates, since the macros' power rests on their abstract models and on the
 specification's 3.0 mW per node-store macro and 1.5 mW per context-store macro):
 
 .. list-table::
@@ -439,15 +442,14 @@ specification's 3.0 mW per node-store macro and 1.5 mW per context-store macro):
      - limit
      - worst point
    * - ``VDD``
-     - 2.51%, 17.6 mV
+     - 2.58%, 18.0 mV
      - 3%
      - context-store macro 2, at x = 89.39, y = 43.92
    * - ``VSS``
-     - 2.22%, 15.5 mV
+     - 2.28%, 16.0 mV
      - 3%
      - context-store macro 0, at x = 64.66, y = 43.92
 
 The analysis ran at 0.70 V with the block's power given in Hustlewalk-ART integration, section
-Power. The grid with the current stacks has not been through sign-off's drop analysis. OpenROAD's
-own estimate on a placed trial, with default activity, rose from 2.39% to 2.45% on ``VDD`` and
-from 2.10% to 2.16% on ``VSS`` when the stacks were changed, as the same run record gives.
+Power. The first full pass, with the earlier stacks, read 2.51% on ``VDD`` and 2.22% on ``VSS``
+at the same points.

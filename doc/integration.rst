@@ -8,9 +8,9 @@ integration needs to place and time it, together with the views listed under Han
 ports, registers and transfers are given in the interface specification, Hustlewalk-ART
 interface, and the floorplan and its power grid in Hustlewalk-ART floorplan.
 
-Measured figures come from the run recorded as the first full pass, at commit 8a16a51, whose RTL
-is the frozen RTL. That run is not signed off, and its figures will be replaced by those of the
-final run. Each topic keeps its measured figures in one table. Every timing, power and drop figure
+Measured figures come from the release run of release 1.0, at commit 8f2359b on the fourth pass's
+routed database, whose RTL is the frozen RTL. That run is not signed off. Each topic keeps its
+measured figures in one table. Every timing, power and drop figure
 rests on the abstract SRAM models and is an estimate.
 
 Outline
@@ -127,66 +127,47 @@ The port budgets count from the clock edge as it reaches the block's registers, 
 at the clock port plus the mean insertion delay below. The chip therefore balances its tree to
 the block's registers by taking that insertion delay as the latency of the block's clock pin.
 
-Insertion delay and skew, first full pass, sign-off on extracted parasitics (estimates):
+Insertion delay and skew, release run, commit 8f2359b, sign-off on extracted parasitics
+(estimates). The one ``clk`` register over the limit is the last flop of scan chain 0, ahead of
+``scan_out[0]``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 8 12 14 14 14 26
+   :widths: 14 10 24 52
 
    * - clock
      - corner
-     - register pins
-     - earliest (ps)
-     - mean (ps)
-     - latest (ps)
+     - mean insertion delay (ps)
      - port-register skew (ps), limit
    * - ``clk``
      - SS
-     - 21,425
-     - 591.8
-     - 660.4
-     - 725.2
-     - 64.8 against 55.6, 327 of 1,115 over
+     - 556.0
+     - 168.5 against 55.6, 1 of 1,117 over
    * - ``clk``
      - TT
-     - 21,425
-     - 442.9
-     - 501.9
-     - 559.0
-     - 56.3 against 55.6, 16 over
+     - 419.2
+     - 151.2 against 55.6, 1 of 1,117 over
    * - ``clk``
      - FF
-     - 21,425
-     - 360.1
-     - 413.6
-     - 466.6
-     - 51.6 against 55.6
+     - 344.0
+     - 141.2 against 55.6, 1 of 1,117 over
    * - ``ring_clk``
      - SS
-     - 358
-     - 207.6
-     - 212.3
-     - 216.8
-     - 4.5 against 500
+     - 186.8
+     - 2.8 against 500
    * - ``ring_clk``
      - TT
-     - 358
-     - 166.8
-     - 170.8
-     - 174.3
-     - 3.5 against 500
+     - 144.1
+     - 2.4 against 500
    * - ``ring_clk``
      - FF
-     - 358
-     - 144.0
-     - 147.6
-     - 150.5
-     - 2.9 against 500
+     - 121.3
+     - 2.2 against 500
 
 Port-register skew is the largest distance of a port register's clock arrival from the mean, and
 sign-off holds it to 5% of the period. The figures are those of functional mode. Shift mode uses
-the same trees, and its skew over the 3,732 ``clk`` registers that meet a port is 68.7 ps at SS
-against 500 ps. The worst clock slew is 32.2 ps at TT.
+the same trees, and its skew over the 1,113 ``clk`` registers that meet a port is 168.5 ps at SS
+against 500 ps. The worst clock slew is 53.0 ps at TT, against 60 ps.
 
 Resets
 ======
@@ -267,7 +248,7 @@ Static IR drop is held to 3% of the supply on each rail, from the M9 pins to the
 is this block's share of the chip's drop budget, and the drop of the chip's grid up to those pins
 comes on top of it. The measured drop is given in Hustlewalk-ART floorplan, section Power grid.
 
-Power, first full pass, sign-off on the testbench's workload at TT (estimate):
+Power, release run, commit 8f2359b, sign-off on the testbench's workload at TT (estimate):
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +257,7 @@ Power, first full pass, sign-off on the testbench's workload at TT (estimate):
    * - figure
      - value
    * - total power
-     - 161.2 mW
+     - 160.2 mW
    * - supply of the drop analysis
      - 0.70 V
 
@@ -345,7 +326,8 @@ The scan ports are timed in functional mode too, because the ends of each chain 
 flip-flops. Paths between the two clocks are bounded by one ``clk`` period in functional mode and
 one shift period in shift mode, and carry no hold check.
 
-Output slack at the ports, first full pass, sign-off on extracted parasitics (estimates):
+Output slack at the ports, release run, commit 8f2359b, sign-off on extracted parasitics
+(estimates):
 
 .. list-table::
    :header-rows: 1
@@ -358,39 +340,37 @@ Output slack at the ports, first full pass, sign-off on extracted parasitics (es
      - worst setup path
    * - functional
      - SS
-     - +0.092
-     - +0.041
+     - +0.032
+     - +0.084
      - ``axi_arvalid``
    * - functional
      - TT
-     - +0.225
-     - +0.016
+     - +0.165
+     - +0.054
      - ``axi_arvalid``
    * - functional
      - FF
-     - +0.298
-     - +0.003
-     - ``axi_arvalid``
+     - +0.217
+     - +0.036
+     - ``scan_out[0]``
    * - shift
      - SS
-     - -0.566
-     - +0.041
-     - ``rst_n`` to ``axi_rready``
+     - +4.523
+     - +0.084
+     - ``scan_out[0]``
    * - shift
      - TT
-     - -0.408
-     - +0.016
-     - ``ring_rst_n`` to ``ring_in_ready``
+     - +4.611
+     - +0.054
+     - ``scan_out[0]``
    * - shift
      - FF
-     - -0.353
-     - +0.003
-     - ``ring_rst_n`` to ``ring_in_ready``
+     - +4.661
+     - +0.036
+     - ``scan_out[0]``
 
-In shift mode six outputs miss their budget through the reset bypass, from a reset pin to a
-ready output. The first full pass timed shift mode without the tester's conditions. With both
-resets held high these paths are constant, and the run record Third pass finds every shift-mode
-output within its budget. The slack inside the block is given in the run record First full pass.
+Every output meets its budget in both modes. The slack inside the block is given in the record of
+the release run.
 
 Test
 ====
@@ -407,7 +387,7 @@ Chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the `
 chain 15 the ``ring_clk`` domain, so no chain crosses between the clocks. ``SDFH`` has only an
 inverted output, so a chain of odd length delivers the complement of what it was given.
 
-Chains, first full pass:
+Chains, release run, from ``build/art_top/scan_chains.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -417,11 +397,11 @@ Chains, first full pass:
      - clock
      - flip-flops each
      - output
-   * - 0, 1, 3, 5, 6, 8, 9, 10, 13, 14
+   * - 0, 1, 2, 4, 7, 8, 9, 11, 13, 14
      - ``clk``
      - 1,428
      - as given
-   * - 2, 4, 7, 11, 12
+   * - 3, 5, 6, 10, 12
      - ``clk``
      - 1,429
      - complemented
@@ -431,7 +411,7 @@ Chains, first full pass:
      - as given
    * - scan-enable tree
      - none
-     - 948 buffers in three levels
+     - three levels of buffers, 948 in the first full pass
      -
 
 The chain list is ``build/art_top/scan_chains.txt``, one flip-flop a line with its chain, its
@@ -503,5 +483,5 @@ loads, the dependence of the checks on input slew, shift mode, the constant outp
 ``axi_araddr[4:0]``, the port slew and capacitance limits, and power. Their ``area`` is the
 summed cell area, not the footprint.
 
-The chain list stays in ``build/art_top/scan_chains.txt`` beside the views. The first full pass
-built every file above, with the sign-off verdict given in its record.
+The chain list stays in ``build/art_top/scan_chains.txt`` beside the views. The release run of
+release 1.0 built every file above, with the sign-off verdict given in its record.

@@ -1,12 +1,14 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is at the SS corner in functional mode, with
-the SDC's derates and uncertainty. Until the clock tree is built the clocks are ideal, and
-parasitics are the placer's estimates. From the clock tree on, the hold column is the worse of
-SS and FF. The first full pass gives sign-off's slack on extracted parasitics, the chain-order trial
-that on the global router's wires, and the stopped pass that after the clock-tree repair. Every timing figure rests on the abstract SRAM models, so
-it is an estimate. A dash means that the run did not reach the stage that gives the figure.
+One row for each run that decided something. Slack is at the SS corner in functional mode, with the
+SDC's derates and uncertainty. Until the clock tree is built the clocks are ideal, and parasitics
+are the placer's estimates. From the clock tree on, the hold column is the worse of SS and FF. The
+first full pass and the fourth pass give sign-off's slack on extracted parasitics, the chain-order
+trial that on the global router's wires, and the stopped pass that after the clock-tree repair. The
+DRC column counts markers beyond a stock block's. Every timing figure rests on the abstract SRAM
+models, so it is an estimate. A dash means that the run did not reach the stage that gives the
+figure.
 
 .. list-table::
    :header-rows: 1
@@ -121,14 +123,14 @@ it is an estimate. A dash means that the run did not reach the stage that gives 
      - 44
      - -
      - 13,035.8 at placement
-   * - Fourth pass, clean clone, return stations held and chain order mended
-     - 6429cc1
-     - detailed route, iteration 40 of 64, still running
-     - -0.051 at global route
-     - -
-     - -0.076 at global route
+   * - Fourth pass, clean clone, return stations held and chain order mended; release 1.0
+     - 6429cc1 to the route, 8f2359b from the ECO stage
+     - sign-off, without the ECO round
+     - -0.024
+     - -0.044
+     - -0.073
      - 4
-     - -
+     - 0
      - 13,022.6 at placement
 
    * - Gate clones, on the fourth pass's stitched database
@@ -155,3 +157,4 @@ Records
 * `Third pass <third_pass.rst>`_
 * `Fourth pass <fourth_pass.rst>`_
 * `Gate clones <gate_clones.rst>`_
+* `Release 1.0 <release.rst>`_

@@ -4,9 +4,13 @@ Fourth pass
 
 The fourth pass is the first run of the flow from a clean clone since the return stations were
 held out of the corridor (record Congestion at the inner corner, trial J) and since the scan
-chain order was mended. It ran ``make groute`` on 4 threads, the thread count of trial J, and
-then ``make route`` and ``make signoff`` on 14 threads, from commit 6429cc1. Every timing,
-power and drop figure rests on the abstract SRAM models and is an estimate.
+chain order was mended. It ran ``make groute`` on 4 threads, the thread count of trial J, from
+commit 6429cc1, and the detailed route on 14 threads. The route's first run was stopped with the
+machine and was run again from the same global route. ``make signoff NUM_CORES=14
+SIGNOFF_JOBS=14 ECO_REPAIR=0`` from commit 8f2359b then took the routed database to sign-off,
+the views and the project's own checks. The stages before the route are the same at both
+commits, so their databases were kept. Every timing, power and drop figure rests on the abstract
+SRAM models and is an estimate.
 
 Equivalence
 ===========
@@ -137,20 +141,180 @@ The router's violations by iteration, against the third pass:
      - not run
      - 4
 
-Pin access took 7 minutes and iteration 0 took 13. Iterations 4 to 15 took 5 to 11 minutes each
+Pin access took 7 minutes and iteration 0 took 21. Iterations 4 to 15 took 5 to 11 minutes each
 and the later ones one to two. The route left the inner corner's congestion behind within the
-first four iterations, and from iteration 34 on the same 4 violations stood. The stage runs the
-router to its bound of 64 iterations unless the count reaches zero, and it was still running at
-iteration 40, 3 hours 40 minutes after it began, when this record was written. Where the 4
-violations lie is not known until the router writes its report at the end.
+first four iterations, and from iteration 34 on the same 4 violations stood.
+
+The first run of the stage, bounded at 64 iterations, was still running at iteration 40 when the
+machine stopped it, and saved nothing. The stage was run again from the same global route with
+``ROUTE_ITERATIONS=35`` on 14 threads. It repeated the first run's count at every iteration and
+ended after iteration 34, 3 hours 17 minutes after it began, with 1,483,795 um of wire and
+1,333,668 vias. The 4 violations are shorts on M3 between a signal wire and a supply shape of the
+grid's via stacks:
+
+.. code-block:: text
+
+   Short  g_bank[6].u_bank.u_high.read_data[10] and VSS   (247.751, 94.483) on M3
+   Short  _026051_ and VDD                               (179.351, 95.293) on M3
+   Short  _026051_ and VDD                               (179.351, 95.833) on M3
+   Short  g_bank[4].u_bank.write_data[204] and VDD       (179.280, 99.073) on M3
+
+ECO stage before the run
+========================
+
+The ECO stage's repair round had never run, since every earlier route had thousands of
+violations. Before this pass's route ended, the round was run up to its incremental global route
+on the third pass's routed database, the limit of 300 violations set aside, in scratch sessions
+whose databases were discarded. Two faults showed.
+
+* With placement estimates set before the SPEF was read, ``repair_design`` stopped at once after
+  ``global_route -start_incremental`` with EST-0104, inconsistent parasitics state, and it did
+  the same with placement estimates alone. Without the estimate it ran. The nets that the round
+  changes are then timed on wire load models (EST-0027), so the session's figures after the
+  repairs are rough, and the stage extracts its new route again for the figures it reports.
+* The extracted tree put the port registers of the interface units ahead of the mean arrival,
+  which the clock-tree stage's placement estimates had not shown. On the fourth pass's repaired
+  database those estimates gave offsets from -25 to +54 ps, and on the third pass's extracted
+  route they were -46 to +63 ps at SS.
+
+* Sign-off's electrical check of the first pass had failed 12 ports that met combinational logic
+  with no buffer between, a case that the flow did not treat.
+
+The stage now reads the SPEF alone. Its round begins by giving each port on combinational logic a
+buffer at its pin, and then balances the port registers. The early registers of a leaf get a
+buffer of their own, and a register more than 30 ps late moves to the input of its leaf buffer.
+In the scratch sessions on the third pass's database:
+
+.. code-block:: text
+
+   eco: route: slow port registers from -46.0 to 63.1 ps of the mean, 540 of 1113 beyond 30 ps
+   eco: 16 ports given a buffer: axi_arid[0], axi_arid[1], axi_arid[2], axi_arid[3], axi_arid[4], axi_arid[5], axi_arready, axi_arvalid, axi_rready, axi_rvalid, lookup_ready, node_wr_ready, result_ready, result_valid, ring_in_ready, rst_n
+   eco: balance round 3, 85 buffers, 4 raised: slow port registers from -29.8 to 26.1 ps of the mean, 0 of 1113 beyond 30 ps
+   after_design: slow setup -0.099 ns, hold -0.039 ns
+   eco: hold repair added 1575 HB4xp67_ASAP7_75t_R, 160.74 um2
+   eco: 13966 nets routed again
+
+Setup repair then reported no endpoint left, and an earlier session without the port buffers and
+the balance read +0.001 ns of setup and +0.011 ns of hold at SS after the hold repair. These
+figures come from the session's own timing, with wire load models on the changed nets, and were
+not checked by extraction, since the third pass's route was not finished. The nets routed again
+include 5,550 at that route's markers. The stage
+also routes again the nets at the route's last markers, and runs the router again when it stops
+on a pin without an access point (DRT-1231), with that pin's net taken up as well. Neither path
+had been exercised when this section was written.
+
+ECO stage in the run
+====================
+
+The route's 4 violations let the round run, from commit 4ff7491. Before it, the stage's own
+timing on the extracted route read:
+
+.. code-block:: text
+
+   eco: slow setup -0.024 ns, hold -0.036 ns
+   eco: fast setup 0.185 ns, hold -0.073 ns
+   eco: 3978 slew and 1 capacitance misses
+   eco: route: slow port registers from -35.1 to 177.4 ps of the mean, 4 of 1115 beyond 30 ps
+   eco: 20 ports given a buffer: axi_arid[3], axi_arid[4], axi_arid[5], axi_arready, axi_arvalid, axi_rid[0], ...
+   eco: balance round 3, 1 buffers, 3 raised: slow port registers from -25.8 to 28.3 ps of the mean, 0 of 1115 beyond 30 ps
+   eco: hold repair added 320 HB4xp67_ASAP7_75t_R, 32.66 um2
+   eco: 7111 nets routed again
+
+``repair_design`` inserted 3,663 buffers in 2,271 nets for 2,421 slew and 88 capacitance misses,
+and setup repair resized 4 cells. The incremental global route rerouted 6,724 nets. The detailed
+route that followed ran pin access and track assignment for the whole block again, and iteration
+0 counted 52,957 violations halfway through and 74,510 at 80%, against 69,471 for the whole first
+route. At 90% it stopped on a pin without an access point:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_bank\[2\].u_bank.write_line\[100\]$_DFF_P_/D does not have access point
+   eco: DRT-1231 on net net2248, whose wires are destroyed
+
+The stage destroyed that net's wires and began the route again, from pin access. A second route
+of the whole block could not have ended within the time left for this pass, so the run was
+stopped there and no repaired database was saved. Why the round's route counted as many
+violations as a route from nothing is not yet known. The changed nets were 7% of the block's
+nets, and a scratch session showed that removing and placing the fillers again on the routed
+database puts all 103,441 of them back where they were.
+
+The sign-off run therefore took the routed database through the stage unchanged, with
+``make signoff ECO_REPAIR=0`` from commit 8f2359b in a copy of the pass's build folder.
+
+Sign-off
+========
+
+``signoff run signoff/art_top.toml --record`` ran on the final layout in 48 minutes, with 14 jobs,
+beside the views and the project's own checks. Its verdict was SIGNOFF FAIL. 19 checks passed,
+among them equivalence, the gate-level run (24 of 24), RTL against the final netlist, the
+constraints, the SDC, the crossings and the goals. Power, drop, DRC and the record failed only
+because their pending rows, written before the run, had nothing left to cover:
+
+.. code-block:: text
+
+   FAIL  power        fail pending/*: nothing fails under the pending row art_top:power: remove the row
+   FAIL  ir           fail pending/*: nothing fails under the pending row art_top:ir: remove the row
+   FAIL  drc          fail pending/*: nothing fails under the pending row art_top:drc: remove the row
+   FAIL  record       fail pending/*: nothing fails under the pending row art_top:record: remove the row
+   SIGNOFF FAIL art_top (not signed off): 19 passed; failed: power, ir, drc, record; open: mutants, routing, lvs, slack, clocks, electrical
+
+Those rows are removed. The checks left open, against the third and first passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - earlier pass
+     - fourth pass
+   * - routing
+     - 13,467 router violations (third)
+     - 4 shorts on M3 at the grid's via stacks
+   * - LVS
+     - 680 shorts, VDD to VSS among them (third)
+     - 2 shorts, a signal to VDD and one to VSS, no VDD to VSS short
+   * - DRC beyond a stock block's
+     - 53,760 markers (first)
+     - none
+   * - setup at SS
+     - -0.192 ns (third)
+     - -0.024 ns, 3 endpoints, ``g_bank[5].u_bank.out_valid`` to a row-station gate's enable
+   * - hold at SS, TT and FF
+     - -0.017 ns at SS and -0.033 ns at FF (third)
+     - -0.035, -0.049 and -0.073 ns over 7, 13 and 70 endpoints
+   * - slew at SS, capacitance
+     - 4,565 pins and 6 (third)
+     - 3,978 pins, worst 2.29 ns, and 1 pin at 47.8 fF against 46.08 fF
+   * - port-register skew at SS
+     - 64.8 ps, 327 of 1,115 over (first)
+     - 168.5 ps, 1 of 1,117 over
+   * - mutants
+     - 25 of 30
+     - 25 of 30
+
+The one port register over the skew limit is ``g_bank[6].u_bank.read_lane[0]``, the last flop of
+scan chain 0, which the chain order put ahead of ``scan_out[0]``. Functional mode times the scan
+ports, so that flop counts as a port register, and its leaf arrives 168.5 ps after the mean. The
+placement estimates of the clock-tree stage had put it 53.6 ps late already.
+
+Power was 160.2 mW at TT on the testbench's workload, and the static drop 2.58% on ``VDD`` and
+2.28% on ``VSS``, both at the context-store macros. The layout has 84,364 standard cells in
+14,402.8 um2.
+
+The project's own checks all passed: scan shift through all 16 chains, the four-state reset on RTL
+and on the final netlist, utilization 51.55% at placement, SLVT 11.78% of the cells, the bank
+figures (latency 6 cycles and bandwidth 1.000 lines per cycle in every bank), the final floorplan,
+every database shape in the GDS, the abstract read as a macro, and the west-edge pin order.
+
+.. image:: art_top_final.png
+   :alt: final layout of the fourth pass
 
 Not run or unchecked
 ====================
 
-* The ECO stage, the final stage, the GDS, the views and ``signoff run --record`` follow the
-  route in the same ``make signoff`` and had not run when this record was written, so this pass
-  has no figure of slack on extracted parasitics, slew, DRC, LVS, power or drop yet.
+* The ECO stage's repair round did not finish, so the final layout carries no repair after the
+  route. Its slack, slew and port figures before the round are in section ECO stage in the run.
+* The rerun of the power, drop, DRC and record checks with the rows removed is in section Sign-off
+  only where its result is given.
 * The global route started the detailed route with 4 GCells over capacity, against the rule of
   starting only from a clean global route. Trial J, whose chain order differed, had none.
-* The clock tree's port-register skew and the clock gates' early clock were not worked on in
-  this pass.
+* The DRC deck ran on 157 of the die's 782 windows, the check's own sample.
