@@ -198,10 +198,10 @@ Setup repair then reported no endpoint left, and an earlier session without the 
 the balance read +0.001 ns of setup and +0.011 ns of hold at SS after the hold repair. These
 figures come from the session's own timing, with wire load models on the changed nets, and were
 not checked by extraction, since the third pass's route was not finished. The nets routed again
-include 5,550 at that route's markers. The stage
-also routes again the nets at the route's last markers, and runs the router again when it stops
-on a pin without an access point (DRT-1231), with that pin's net taken up as well. Neither path
-had been exercised when this section was written.
+include 5,550 at that route's markers. The stage also runs the router again when it stops on a
+pin without an access point (DRT-1231), with that pin's net taken up as well. The scratch sessions
+stopped before the detailed route, so neither the route of the marked nets nor the retry ran
+there.
 
 ECO stage in the run
 ====================
@@ -258,7 +258,19 @@ because their pending rows, written before the run, had nothing left to cover:
    FAIL  record       fail pending/*: nothing fails under the pending row art_top:record: remove the row
    SIGNOFF FAIL art_top (not signed off): 19 passed; failed: power, ir, drc, record; open: mutants, routing, lvs, slack, clocks, electrical
 
-Those rows are removed. The checks left open, against the third and first passes:
+Those rows are removed. With the pending list of commit 6025de9, ``signoff run --only
+power,ir,drc,record,routing,lvs,clocks`` on the same layout passed power, drop, DRC and the record,
+and left routing, LVS and clocks open under their rows:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 716 s
+   PASS  ir           2 of 2 items passed, 1261 s
+   PASS  drc          3 of 3 items passed, 1691 s
+   PASS  record       3 of 3 items passed, 0 s
+   SIGNOFF PARTIAL art_top (not signed off): 4 passed; open: routing, lvs, clocks
+
+The checks left open, against the third and first passes:
 
 .. list-table::
    :header-rows: 1
@@ -313,8 +325,8 @@ Not run or unchecked
 
 * The ECO stage's repair round did not finish, so the final layout carries no repair after the
   route. Its slack, slew and port figures before the round are in section ECO stage in the run.
-* The rerun of the power, drop, DRC and record checks with the rows removed is in section Sign-off
-  only where its result is given.
+* The checks not named in the rerun were not run again with the new pending list. Under it the
+  whole run's verdict would be SIGNOFF OPEN only if nothing else changes, which was not checked.
 * The global route started the detailed route with 4 GCells over capacity, against the rule of
   starting only from a clean global route. Trial J, whose chain order differed, had none.
 * The DRC deck ran on 157 of the die's 782 windows, the check's own sample.

@@ -29,8 +29,9 @@ Verdict
    SIGNOFF FAIL art_top (not signed off): 19 passed; failed: power, ir, drc, record; open: mutants, routing, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Power, drop, DRC and the record failed only on pending rows that had nothing left to cover. Those
-rows are removed in the commit that records this run. The open checks, with their figures, are
-in ``signoff/pending``.
+rows are removed in commit 6025de9, and a run of those four checks with routing, LVS and clocks on
+the same layout then passed the four and left the other three open under their rows. The open
+checks, with their figures, are in ``signoff/pending``.
 
 Project checks
 ==============
