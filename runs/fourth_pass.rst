@@ -325,8 +325,7 @@ Not run or unchecked
 
 * The ECO stage's repair round did not finish, so the final layout carries no repair after the
   route. Its slack, slew and port figures before the round are in section ECO stage in the run.
-* The checks not named in the rerun were not run again with the new pending list. Under it the
-  whole run's verdict would be SIGNOFF OPEN only if nothing else changes, which was not checked.
+* The checks not named in the rerun were not run again with the new pending list.
 * The global route started the detailed route with 4 GCells over capacity, against the rule of
   starting only from a clean global route. Trial J, whose chain order differed, had none.
 * The DRC deck ran on 157 of the die's 782 windows, the check's own sample.
