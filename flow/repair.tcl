@@ -17,6 +17,52 @@ set_propagated_clock [all_clocks]
 # Shift paths from one flop's output to the next scan input are short, so scan_en is left free
 # here, and hold repair covers them at functional speed, which is stricter than shift.
 unset_case_analysis [get_ports scan_en]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# tie cells
+# One tie cell drove the buffers of the five address bits that are always low, and its wire's
+# slew reached 2.29 ns at SS on the fourth pass's route. Each load now gets a tie cell of its own.
+foreach port [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
+  lassign $port cell pin
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation $::env(TIE_SEPARATION) $library/$cell/$pin
+}
+
+# flop drive
+# Every scan flop comes from synthesis at the smallest drive, which the repair may not change. On
+# the fourth pass's extracted route 3,978 pins broke the slew limit at SS. Of a sample of 1,287
+# of their nets, 87% were driven by an SDFHx1 over a half-perimeter of 60 to 120 um, and the
+# routes round the inner corner were about twice that long, so the placement estimates read 230
+# ps where the extraction read 770. A flop whose output net spans more than 40 um gets the next
+# drive of its Vt, and one beyond 70 um the third.
+set db [ord::get_db]
+set resized 0
+foreach inst [$block getInsts] {
+  if {![regexp {^SDFHx1_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> vt]} {
+    continue
+  }
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set box [$net getTermBBox]
+  set span [expr {double([$box dx] + [$box dy]) / $dbu}]
+  if {$span > 70.0} {
+    $inst swapMaster [$db findMaster SDFHx3_ASAP7_75t_$vt]
+  } elseif {$span > 40.0} {
+    $inst swapMaster [$db findMaster SDFHx2_ASAP7_75t_$vt]
+  } else {
+    continue
+  }
+  incr resized
+}
+puts "repair: $resized flops given a stronger drive"
+
+# slew and capacitance
+# The margins cover the rest of the gap between the estimates and the extracted route.
+estimate_parasitics -placement
+repair_design -slew_margin 15 -cap_margin 10
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
