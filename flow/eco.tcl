@@ -241,7 +241,11 @@ if {$repaired} {
     report_port_registers "eco: balance round $round, $balance buffers, $raised raised" $ports
   }
 
-  repair_design -slew_margin 20 -cap_margin 20
+  # slew and capacitance
+  # The repair reads the extracted wires, as sign-off does, so its margins are small. On the fourth
+  # pass's route, margins of 20% gave 3,663 buffers on 2,271 nets, and the round's detailed route
+  # then reached 74,510 violations at 80% of its first iteration.
+  repair_design -slew_margin 5 -cap_margin 5
 
   # setup
   # Removing a buffer merges two nets, whose detailed routes the incremental global router cannot
