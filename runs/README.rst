@@ -143,6 +143,16 @@ figure.
      - -
      - 14,967.9 at global route
 
+   * - ECO round on the fourth pass's route, without ``repair_design``
+     - 8f2359b with two edits
+     - ECO stage's detailed route
+     - -0.147
+     - -
+     - -0.068
+     - -
+     - 4,328 router markers
+     - -
+
 Records
 -------
 
@@ -158,3 +168,4 @@ Records
 * `Fourth pass <fourth_pass.rst>`_
 * `Gate clones <gate_clones.rst>`_
 * `Release 1.0 <release.rst>`_
+* `ECO round on the fourth pass's route <eco_trial.rst>`_
