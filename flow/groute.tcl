@@ -50,5 +50,15 @@ foreach corner {slow fast} {
     [expr {[worst_slack -corner $corner -max] / 1000.0}] \
     [expr {[worst_slack -corner $corner -min] / 1000.0}]]
 }
+
 report_checks -path_delay max -scenes slow -fields {slew cap fanout input_pins} -digits 1 > $reports/5_1_groute_setup.rpt
 report_checks -path_delay min -scenes fast -fields {slew cap fanout input_pins} -digits 1 > $reports/5_1_groute_hold.rpt
+
+# slew on the router's wires
+# Placement estimates missed the detours of the fourth pass's route, where 21 slew misses on them
+# became 1,830 on these wires and 3,978 at sign-off, so the count here decides whether a detailed
+# route is worth starting.
+set_case_analysis 0 [get_ports scan_en]
+puts [format "groute: %d slew and %d capacitance misses" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+report_check_types -max_slew -max_capacitance -violators > $reports/5_1_groute_electrical.rpt

@@ -60,9 +60,14 @@ foreach inst [$block getInsts] {
 puts "repair: $resized flops given a stronger drive"
 
 # slew and capacitance
-# The margins cover the rest of the gap between the estimates and the extracted route.
+# The margins cover the rest of the gap between the estimates and the extracted route. The gate
+# clones of the clock-tree stage join their gate's test enable, a net of test_mode that case
+# analysis holds constant, so the repair did not see it. With 204 loads over the block it reached
+# 2.2 ns of slew on global-route wires, and the case is lifted while the repair runs.
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 15 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
