@@ -143,6 +143,26 @@ figure.
      - -
      - 14,967.9 at global route
 
+   * - Fifth pass, gate clones and flop drive, route stopped at iteration 17
+     - 7463143
+     - detailed route, 217 violations
+     - +0.001 at global route
+     - -
+     - -0.040 at global route
+     - 3
+     - -
+     - -
+
+   * - Fifth pass, test enable of the gate clones repaired
+     - fb64d3f
+     - global route
+     - +0.001
+     - -
+     - -0.057
+     - 4
+     - -
+     - -
+
    * - ECO round on the fourth pass's route, without ``repair_design``
      - 8f2359b with two edits
      - ECO stage's detailed route
@@ -169,3 +189,4 @@ Records
 * `Gate clones <gate_clones.rst>`_
 * `Release 1.0 <release.rst>`_
 * `ECO round on the fourth pass's route <eco_trial.rst>`_
+* `Fifth pass <fifth_pass.rst>`_
