@@ -102,8 +102,8 @@ proc slew_pins {limit} {
   set pins {}
   set file [open $report]
   foreach line [split [read $file] "\n"] {
-    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
-      lappend pins $name
+    if {[regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> name slew]} {
+      lappend pins $name $slew
     }
   }
   close $file
@@ -174,11 +174,11 @@ set buffers 0
 set resized 0
 set cells {}
 set changes [open $reports/5_1_groute_repairs.txt w]
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
   set holds [hold_endpoints $hold_margin]
   set resize {}
   set split {}
-  foreach name [slew_pins $slew_limit] {
+  foreach {name slew} [slew_pins $slew_limit] {
     if {[get_ports -quiet $name] ne ""} {
       continue
     }
@@ -194,7 +194,13 @@ for {set round 1} {$round <= 4} {incr round} {
     if {[string match SDF* [$master getName]] || [string match HB* [$master getName]] || [$master isBlock]} {
       dict set split [get_full_name $net] $iterm
     } elseif {$bigger ne ""} {
-      dict set resize [$inst getName] $bigger
+      # A driver far over the limit takes two steps at once, so that a long net needs fewer rounds.
+      if {$slew > 1.3 * $slew_limit && [stronger [$bigger getName]] ne ""} {
+        set bigger [stronger [$bigger getName]]
+      }
+      if {![dict exists $resize [$inst getName]]} {
+        dict set resize [$inst getName] $bigger
+      }
     }
   }
   # A delay cell costs two to three times as much at SS as it gives at FF, so an endpoint whose
