@@ -65,8 +65,8 @@ report_wires route
 # resizer's own repair reroutes every change as it goes and had not passed its first endpoint
 # after 20 minutes, so the changes are made in the database and the incremental router routes
 # only the changed nets, which leaves the clock nets on their routes. Each round delays the hold
-# endpoints, gives a slow driver the next drive of its kind, and buffers a flop, delay cell or
-# memory that cannot be resized.
+# endpoints, gives a slow driver the next drive of its kind, buffers a flop, delay cell or memory
+# that cannot be resized, and buffers the far loads of a net whose driver was already resized.
 set hold_margin 15.0
 set slew_limit [expr {0.8 * 320.0}]
 
@@ -174,15 +174,18 @@ set buffers 0
 set resized 0
 set cells {}
 set changes [open $reports/5_1_groute_repairs.txt w]
+set resized_before {}
 for {set round 1} {$round <= 6} {incr round} {
   set holds [hold_endpoints $hold_margin]
   set resize {}
   set split {}
+  set far {}
   foreach {name slew} [slew_pins $slew_limit] {
     if {[get_ports -quiet $name] ne ""} {
       continue
     }
-    set net [get_nets -of_objects [get_pins $name]]
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
     set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
     if {$driver eq "" || [clock_net $net]} {
       continue
@@ -191,16 +194,17 @@ for {set round 1} {$round <= 6} {incr round} {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     set bigger [stronger [$master getName]]
+    set net_key [sta::sta_to_db_net $net]
     if {[string match SDF* [$master getName]] || [string match HB* [$master getName]] || [$master isBlock]} {
-      dict set split [get_full_name $net] $iterm
-    } elseif {$bigger ne ""} {
-      # A driver far over the limit takes two steps at once, so that a long net needs fewer rounds.
-      if {$slew > 1.3 * $slew_limit && [stronger [$bigger getName]] ne ""} {
-        set bigger [stronger [$bigger getName]]
-      }
+      dict set split $net_key $iterm
+    } elseif {$bigger ne "" && ![dict exists $resized_before [$inst getName]]} {
       if {![dict exists $resize [$inst getName]]} {
         dict set resize [$inst getName] $bigger
       }
+    } elseif {$pin ne $driver} {
+      # A driver that was already made stronger, or cannot be, leaves the wire's own delay, so the
+      # loads over the limit get a buffer halfway between them and the driver.
+      dict lappend far $net_key [sta::sta_to_db_pin $pin]
     }
   }
   # A delay cell costs two to three times as much at SS as it gives at FF, so an endpoint whose
@@ -216,8 +220,8 @@ for {set round 1} {$round <= 6} {incr round} {
     dict set fixes $name $need
   }
   puts "groute: round $round: [dict size $fixes] hold endpoints, $kept kept for setup,\
-    [dict size $resize] drivers resized, [dict size $split] nets buffered"
-  if {![dict size $fixes] && ![dict size $resize] && ![dict size $split]} {
+    [dict size $resize] drivers resized, [expr {[dict size $split] + [dict size $far]}] nets buffered"
+  if {![dict size $fixes] && ![dict size $resize] && ![dict size $split] && ![dict size $far]} {
     break
   }
 
@@ -226,10 +230,34 @@ for {set round 1} {$round <= 6} {incr round} {
     set inst [$block findInst $name]
     puts $changes "round $round resize $name [[$inst getMaster] getName] [$master getName]"
     $inst swapMaster $master
+    dict set resized_before $name 1
     incr resized
   }
-  dict for {name driver} $split {
-    set net [$block findNet $name]
+  dict for {net loads} $far {
+    set name [$net getName]
+    lassign [pin_location [$net getFirstOutput]] x y
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+      lassign [pin_location $iterm] load_x load_y
+      incr sum_x $load_x
+      incr sum_y $load_y
+    }
+    set count [llength $loads]
+    set location [list [expr {($x + $sum_x / $count) / 2}] [expr {($y + $sum_y / $count) / 2}]]
+    incr buffers
+    puts $changes "round $round buffer $name halfway to $count loads"
+    set buffer [add_cell BUFx4_ASAP7_75t_R wire_buffer_$buffers $location]
+    set inner [odb::dbNet_create $block wire_buffer_net_$buffers]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  dict for {net driver} $split {
+    set name [$net getName]
     incr buffers
     puts $changes "round $round buffer $name after [[$driver getInst] getName]"
     set buffer [add_cell BUFx4_ASAP7_75t_R wire_buffer_$buffers [pin_location $driver]]
