@@ -60,15 +60,16 @@ report_wires route
 # On the fifth pass's global route the clock reached the registers of the inner corner up to 81
 # ps later at FF than the placement estimates had it, since the tree's nets there run twice their
 # half-perimeter, and 348 endpoints missed hold that the repair after the tree had met. Slew
-# misses on these wires grew 2.2 times to sign-off on the fourth pass. The repair here times the
-# router's wires, with 15 ps of hold margin and a slew limit 20% under the library's. The
+# misses on these wires grew 2.2 times to sign-off on the fourth pass, and the fifth pass's
+# extracted slew was up to 1.39 times that on these wires at the same pins. The repair here times
+# the router's wires, with 15 ps of hold margin and a slew limit 30% under the library's. The
 # resizer's own repair reroutes every change as it goes and had not passed its first endpoint
 # after 20 minutes, so the changes are made in the database and the incremental router routes
 # only the changed nets, which leaves the clock nets on their routes. Each round delays the hold
 # endpoints, gives a slow driver the next drive of its kind, buffers a flop, delay cell or memory
 # that cannot be resized, and buffers the far loads of a net whose driver was already resized.
 set hold_margin 15.0
-set slew_limit [expr {0.8 * 320.0}]
+set slew_limit [expr {0.7 * 320.0}]
 
 proc hold_endpoints {margin} {
   set found {}
