@@ -173,6 +173,36 @@ figure.
      - 4,328 router markers
      - -
 
+   * - Fifth pass, route and sign-off without the ECO round
+     - fb64d3f
+     - sign-off, 1 router violation
+     - -0.001
+     - -0.001
+     - -0.060
+     - 4
+     - 0
+     - 15,103.4 at sign-off
+
+   * - Repair on the global router's wires, on the fifth pass's saved global route
+     - f1c5694
+     - global route
+     - +0.001
+     - -
+     - +0.015
+     - -
+     - -
+     - -
+
+   * - Global-route stage with its repair, from the fifth pass's clock-tree repair
+     - 85ff6b1
+     - global route
+     - +0.001
+     - -
+     - +0.015
+     - 4 before the repair
+     - -
+     - -
+
 Records
 -------
 
@@ -190,3 +220,4 @@ Records
 * `Release 1.0 <release.rst>`_
 * `ECO round on the fourth pass's route <eco_trial.rst>`_
 * `Fifth pass <fifth_pass.rst>`_
+* `Repair on the global router's wires <wire_repair.rst>`_

@@ -7,8 +7,9 @@ towards a detailed route. Its clock-tree database is the gate-clone trial's, who
 script is the same as at commit 7463143. The repair and the global route ran from a clean clone
 of 7463143 on 4 threads and the detailed route on 14, with ``ROUTE_ITERATIONS=35``. The route was
 stopped in iteration 17, when the slew on the global router's wires showed a fault of
-the gate clones, and the repair and the global route ran again at commit fb64d3f. Every timing
-figure rests on the abstract SRAM models and is an estimate.
+the gate clones, and the repair and the global route ran again at commit fb64d3f. The detailed
+route from that global route ran to its end, and the pass ran through ``make signoff`` without the
+ECO round. Every timing figure rests on the abstract SRAM models and is an estimate.
 
 Slew after the route
 ====================
@@ -210,12 +211,141 @@ input of the node-write unit that it drives:
 The fourth pass's misses on these wires grew from 1,830 to 3,978 at sign-off. At that ratio this
 pass would have about 120 after its route, which would still fail the electrical check.
 
+Detailed route from the second global route
+===========================================
+
+The detailed route ran from the second global route at commit fb64d3f on 14 threads, with
+``ROUTE_ITERATIONS=35``, from 16:40 to 20:49. It ended after iteration 35 with one violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - fourth pass
+     - first route, 7463143
+     - second route, fb64d3f
+   * - 0
+     - 69,471
+     - 73,073
+     - 73,141
+   * - 3
+     - 7,833
+     - 10,582
+     - 10,350
+   * - 8
+     - 1,073
+     - 1,768
+     - 1,868
+   * - 12
+     - 211
+     - 478
+     - 486
+   * - 16
+     - 47
+     - 215
+     - 120
+   * - 22
+     - not read
+     - stopped
+     - 16
+   * - 35
+     - 4, after iteration 34
+     - stopped
+     - 1
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 30:34:35, elapsed time = 03:58:21, memory = 28483.35 (MB), peak = 31828.88 (MB)
+   violation type: Short
+           srcs: net:g_bank\[4\].u_bank.write_data\[204\] net:VDD
+           bbox = (179.2800, 99.0730) - (179.2980, 99.1070) on Layer M3
+
+The last short lies on the grid's via stack at x 179.3 um, where the fourth pass had three of its
+four. Iterations 12 to 15 took 10 to 12 minutes each with about two of the 14 threads busy, so a
+few large workers set the pace of the late iterations. The stubborn-tile iterations from 22 on
+took the memory from 16 to 31.8 GB.
+
+Extracted timing
+================
+
+The ECO stage ran without its repair round and timed the extracted route, in the flow's
+two-corner session:
+
+.. code-block:: text
+
+   eco: slow setup -0.001 ns, hold -0.033 ns
+   eco: fast setup 0.185 ns, hold -0.060 ns
+   eco: 231 slew and 1 capacitance misses
+   eco: after the round: slow port registers from -31.6 to 57.2 ps of the mean, 3 of 1114 beyond 30 ps
+
+The slew misses are the same nets as on the router's wires, and worse. At the 51 pins that both
+lists hold, the extracted slew was a median of 1.17 times that on the router's wires and at most
+1.39 times, for example ``hold5006/Y`` at 487 ps on the router's wires and 600 ps extracted. The
+other 180 pins lay under the limit on the router's wires. Hold moved from -0.010 to -0.033 ns at
+SS and from -0.057 to -0.060 ns at FF. These figures led to the repair on the router's wires
+(record Repair on the global router's wires), whose slew limit is 30% under the library's.
+
+Sign-off
+========
+
+``make signoff NUM_CORES=14 SIGNOFF_JOBS=14 ECO_REPAIR=0`` ran on the routed database in the same
+build folder, from 20:49 to 21:31:
+
+.. code-block:: text
+
+   SIGNOFF FAIL art_top (not signed off): 21 passed; failed: clocks; open: mutants, routing, lvs, slack, electrical
+   fail pending/port_skew* | nothing fails under the pending row art_top:clocks:port_skew*: remove the row
+   fail shorts | 1 shorts: VDD to g_bank[4].u_bank.write_data[204] on M3 at 179.289 99.090 um
+   fail setup/func/SS | -0.001414 ns (at least 0), u_scheduler.new_fifo_read[0]$_SDFF_PP0_/QN to u_ctx_store.g_macro[2].u_sram.u_macro/raddr_in[0]
+   fail hold/func/FF | -0.0599 ns (at least 0), g_bank[5].u_bank.lane_row[11]$_DFF_P_/QN to g_bank[6].u_bank.after_last[20]$_SDFF_PP0_/SI; 596 of 46396 endpoints miss
+   fail slew/func/SS | 231 pins over; worst u_node_write.skid_data[112]$_DFF_P_/D 0.6058 ns (at most 0.32)
+
+The clocks check failed only because its pending row had nothing left to cover. Port skew passed
+at every corner, and the row is removed. Which change of this pass brought the late chain-end
+register back within the limit was not studied. DRC passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - fourth pass, release 1.0
+     - fifth pass, fb64d3f
+   * - router violations after the route
+     - 4
+     - 1
+   * - LVS shorts
+     - 2
+     - 1
+   * - setup at SS (ns)
+     - -0.024
+     - -0.001
+   * - hold at SS, TT and FF (ns)
+     - -0.035, -0.049, -0.073
+     - -0.032, -0.041, -0.060
+   * - hold endpoints missed at FF
+     - 70
+     - 596
+   * - pins over the slew limit at SS
+     - 3,978
+     - 231
+   * - pins over the capacitance limit
+     - 1
+     - 1
+   * - port registers over the skew limit
+     - 1
+     - 0
+   * - cell area (um2)
+     - 14,402.8
+     - 15,103.4
+
+Mutants stay at 25 of 30, under their own row. The build is not a release, and
+``runs/signoff.csv`` still holds the release run's figures.
+
 Not run or unchecked
 ====================
 
-* The detailed route from the second global route has not run, so nothing here has been checked
-  by extraction or sign-off, and the route's slower convergence with the gate clones is not yet
-  understood.
+* Why the late iterations keep so few threads busy was not studied. The workers that run longest
+  were not identified.
 * Equivalence was not checked on the new repaired database. The stronger flops and the tie cells
   change no function, and the gate-clone trial's repaired database passed.
-* The hold misses that remain on the router's wires have no repair before the detailed route.
+* This route carries no repair on the router's wires. That repair came after it.
