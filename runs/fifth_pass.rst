@@ -338,6 +338,12 @@ register back within the limit was not studied. DRC passed.
      - 14,402.8
      - 15,103.4
 
+The routed layout, drawn by ``scripts/layout_picture.py`` from the final database with each
+unit's cells in its own colour:
+
+.. image:: art_top_fifth.png
+   :width: 600
+
 Mutants stay at 25 of 30, under their own row. The build is not a release, and
 ``runs/signoff.csv`` still holds the release run's figures.
 
