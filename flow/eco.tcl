@@ -33,7 +33,7 @@ report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_elec
 # A round runs only on a route with at most a few hundred violations. The round's own detailed
 # route works on them along with the changed nets. With thousands, another detailed route of the
 # whole block takes the better part of an hour an iteration and would only move them, so the
-# routed database passes on unchanged, as it does with ECO_REPAIR set to 0.
+# routed database goes on to the threshold swaps alone, as it does with ECO_REPAIR set to 0.
 set markers 0
 set marked {}
 set drc [open $reports/5_2_route_drc.rpt]
@@ -371,15 +371,163 @@ if {$repaired} {
     }
   }
 } else {
-  puts "eco: no repair round while the route has violations"
+  puts "eco: no repair round, with $markers route violations and ECO_REPAIR $::env(ECO_REPAIR)"
 }
 
+# extraction of the round's route
+if {$repaired} {
+  save_stage 5_3_eco
+  read_extraction $build/5_3_eco.odb $build/5_3_eco.spef
+}
+
+# threshold swaps
+# The kit's three threshold flavours of a cell share one layout but for the implant layers, so a
+# swap changes no wire and the extracted parasitics stay valid. The driver of a pin over the slew
+# limit and the cells of a path that misses setup at SS take the next faster flavour. The cells of
+# a path that misses hold at FF take the next slower flavour where the setup slack through them is
+# over 30 ps and their loads' slew stays under 80% of the limit. On the fifth pass's route, hold
+# swaps without the slew guard slowed drivers of long nets and put setup 1.5 ns out for a round.
+# This session times FF a few picoseconds better than sign-off on some cells, hence the hold
+# margin. The scan enable is left free throughout, which also covers the shift paths. The lists
+# come from path enumeration after each round, since worst_slack kept stale values across
+# replace_cell in a trial (-1.5 ns where no path missed setup).
+set swap_hold_margin 10.0
+set swap_setup_margin 5.0
+set swap_setup_guard 30.0
+set swap_slew_guard [expr {0.8 * 320.0}]
+set swap_log [open $reports/5_3_eco_swaps.txt w]
+set swapped {faster 0 slower 0}
+
+proc flavour {master step} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt]} {
+    return ""
+  }
+  set order {R L SL}
+  set index [expr {[lsearch $order $vt] + $step}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  set name $base[lindex $order $index]
+  if {[get_lib_cells -quiet */$name] eq ""} {
+    return ""
+  }
+  return $name
+}
+
+# Clock cells, clock gates, memories and physical cells keep their flavour.
+proc swappable {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [string match ICG* [$master getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc slowest_load {pin} {
+  set worst 0.0
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+    set worst [expr {max($worst, [get_property $load slew_max])}]
+  }
+  return $worst
+}
+
+proc swap {pin step reason} {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set master [[$inst getMaster] getName]
+  set name [flavour $master $step]
+  if {$name eq "" || ![swappable $inst]} {
+    return 0
+  }
+  replace_cell [$pin instance] [lindex [get_lib_cells */$name] 0]
+  if {$step < 0 && [slowest_load $pin] > $::swap_slew_guard} {
+    replace_cell [$pin instance] [lindex [get_lib_cells */$master] 0]
+    return 0
+  }
+  puts $::swap_log "$reason [$inst getName] $master $name"
+  dict incr ::swapped [expr {$step > 0 ? "faster" : "slower"}]
+  return 1
+}
+
+proc path_outputs {path_end} {
+  set outputs {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+      lappend outputs $pin
+    }
+  }
+  return $outputs
+}
+
+proc slew_pins {} {
+  set report $::reports/5_3_eco_swap_slew.rpt
+  report_check_types -max_slew -violators > $report
+  set pins {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  close $file
+  return $pins
+}
+
+# A driver made faster for slew is not made slower again for hold. Path ends go stale when a cell
+# is replaced, so each list is read out before the first swap.
+set slew_drivers {}
+unset_case_analysis [get_ports scan_en]
+for {set round 1} {$round <= 4} {incr round} {
+  set before $swapped
+  foreach name [slew_pins] {
+    if {[get_ports -quiet $name] ne ""} {
+      continue
+    }
+    set net [get_nets -of_objects [get_pins $name]]
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+    if {$driver ne "" && [swap $driver 1 "round $round slew $name"]} {
+      dict set slew_drivers [get_full_name [$driver instance]] 1
+    }
+  }
+  set setup_paths [lmap path_end [find_timing_paths -path_delay max -corner slow \
+      -slack_max $swap_setup_margin -group_path_count 10000 -endpoint_path_count 1] {
+    list [get_full_name [get_property $path_end endpoint]] [path_outputs $path_end]
+  }]
+  foreach entry $setup_paths {
+    lassign $entry endpoint outputs
+    foreach pin $outputs {
+      swap $pin 1 "round $round setup $endpoint"
+    }
+  }
+  set hold_paths [lmap path_end [find_timing_paths -path_delay min -corner fast \
+      -slack_max $swap_hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+    list [get_full_name [get_property $path_end endpoint]] [path_outputs $path_end]
+  }]
+  foreach entry $hold_paths {
+    lassign $entry endpoint outputs
+    foreach pin $outputs {
+      if {[get_property $pin slack_max] > $swap_setup_guard
+          && ![dict exists $slew_drivers [get_full_name [$pin instance]]]} {
+        swap $pin -1 "round $round hold $endpoint"
+      }
+    }
+  }
+  puts [format "eco: swap round %d: %d setup and %d hold endpoints within margin, %d swaps faster and %d slower in all" \
+    $round [llength $setup_paths] [llength $hold_paths] [dict get $swapped faster] [dict get $swapped slower]]
+  if {$swapped eq $before} {
+    break
+  }
+}
+close $swap_log
 save_stage 5_3_eco
 
 # timing of the new route
-if {$repaired} {
-  read_extraction $build/5_3_eco.odb $build/5_3_eco.spef
-}
 set_case_analysis 0 [get_ports scan_en]
 report_slack eco
 report_port_registers "eco: after the round" $ports
