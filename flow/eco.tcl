@@ -47,7 +47,7 @@ foreach line [split [read $drc] "\n"] {
 }
 close $drc
 puts "eco: the route has $markers violations"
-set repaired [expr {$::env(ECO_REPAIR) && $markers <= 300}]
+set repaired [expr {$::env(ECO_REPAIR) >= 2 && $markers <= 300}]
 
 # port registers
 # Registers on a port path must stay within 5% of the period of the mean clock arrival. On the
@@ -119,278 +119,16 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set ports [port_registers]
 report_port_registers "eco: route" $ports
 
-if {$repaired} {
-  # cells and connections before the round
-  # The scan enable is left free, as in the earlier repairs, so that hold repair covers the shift
-  # paths too.
-  unset_case_analysis [get_ports scan_en]
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  proc connections {net} {
-    lsort [lmap iterm [$net getITerms] {
-      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-    }]
-  }
-  set pins {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      dict set pins [$net getName] [connections $net]
-    }
-  }
-
-  # repair round
-  # Fillers and decaps give their room to the repair, and the global router records the nets that
-  # it changes. Its layer adjustments and congestion iterations are those of the global route,
-  # and are set when the incremental route starts. The router also takes up every net through a
-  # GCell over capacity, and with the default 50 iterations it had not ended after 44 minutes.
-  remove_fillers
-  foreach {layer adjustment} {M2 0.25 M3 0.20 M4 0.15 M5 0.10 M6 0.10 M7 0.10} {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  global_route -start_incremental -allow_congestion -congestion_iterations 10
-
-  # port buffers
-  # Sign-off wants a buffer at each port that switches, and placement repair left some ports on
-  # combinational logic. Registers, macros, buffers and delay cells may stand on a port's net. Such an input gets a buffer at its pin that takes over every load,
-  # and such an output a buffer at its pin from its driver. The port keeps a net of its own name,
-  # since a net that keeps a port's name without the port reads as that port in a written netlist.
-  set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-  set buffered {}
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    set name [$bterm getName]
-    if {$net eq "NULL" || [$net isSpecial] || [$bterm getSigType] ne "SIGNAL" || $name in {clk ring_clk}} {
-      continue
-    }
-    set logic 0
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {![regexp {^(BUF|INV|HB)} [$master getName]] && ![$master isSequential] && ![$master isBlock]} {
-        incr logic
-      }
-    }
-    if {!$logic} {
-      continue
-    }
-    lappend buffered $name
-    set box [$bterm getBBox]
-    set buffer [odb::dbInst_create $block $buffer_master port_buffer_[llength $buffered]]
-    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    $buffer setPlacementStatus PLACED
-    set inner [odb::dbNet_create $block port_buffer_net_[llength $buffered]]
-    if {[$bterm getIoType] eq "INPUT"} {
-      foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $inner
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $inner
-    } else {
-      $net rename port_buffer_input_[llength $buffered]
-      $inner rename $name
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $inner
-      $bterm disconnect
-      $bterm connect $inner
-    }
-  }
-  puts "eco: [llength $buffered] ports given a buffer: [join $buffered {, }]"
-
-  set balance 0
-  set raised 0
-  foreach round {1 2 3} {
-    set early {}
-    foreach entry [clock_offsets $ports arrival_max_rise] {
-      lassign $entry inst offset
-      set net [[$inst findITerm CLK] getNet]
-      if {$offset < -30.0} {
-        dict lappend early [$net getName] $inst
-      } elseif {$offset > 30.0 && $round == 1} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-          continue
-        }
-        set clock [$inst findITerm CLK]
-        $clock disconnect
-        $clock connect [[[$driver getInst] findITerm A] getNet]
-        incr raised
-      }
-    }
-    dict for {name members} $early {
-      set sum_x 0
-      set sum_y 0
-      set loads {}
-      foreach inst $members {
-        lassign [$inst getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-        lappend loads [get_pins [$inst getName]/CLK]
-      }
-      incr balance
-      set location [list [expr {$sum_x / [llength $members] / $dbu}] [expr {$sum_y / [llength $members] / $dbu}]]
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $name] -load_pins $loads \
-        -location $location -buffer_name port_clock_$balance -net_name port_clock_net_$balance
-    }
-    foreach net [$block getNets] {
-      if {[string match port_clock_net_* [$net getName]]} {
-        $net setSigType CLOCK
-      }
-    }
-    report_port_registers "eco: balance round $round, $balance buffers, $raised raised" $ports
-  }
-
-  # slew and capacitance
-  # The repair reads the extracted wires, as sign-off does, so its margins are small. On the fourth
-  # pass's route, margins of 20% gave 3,663 buffers on 2,271 nets, and the round's detailed route
-  # then reached 74,510 violations at 80% of its first iteration.
-  repair_design -slew_margin 5 -cap_margin 5
-
-  # setup
-  # Removing a buffer merges two nets, whose detailed routes the incremental global router cannot
-  # join (GRT-0703), so setup repair keeps the buffers.
-  repair_timing -setup -skip_buffer_removal -repair_tns 100 -max_passes 10
-
-  # hold
-  # The delay cells are allowed for hold alone, as after the tree. The margin covers the FF paths
-  # that the two-corner session reads better than sign-off does.
-  set before_hold {}
-  foreach inst [$block getInsts] {
-    dict set before_hold [$inst getName] 1
-  }
-  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-  repair_timing -hold -hold_margin 10 -max_utilization 70
-  set_dont_use $::env(DONT_USE_CELLS)
-
-  # changed cells and nets
-  # New and resized cells are legalized among the others, which stay locked, and every net whose
-  # pins changed is routed again.
-  set touched {}
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {![$net isSpecial] && (![dict exists $pins $name] || [dict get $pins $name] ne [connections $net])} {
-      dict set touched $name $net
-    }
-  }
-  set status {}
-  set hold_cells {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [$inst getMaster]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [$master getName]} {
-      dict set status $name [$inst getPlacementStatus]
-      $inst setPlacementStatus LOCKED
-      continue
-    }
-    if {![dict exists $before_hold $name]} {
-      dict incr hold_cells [$master getName]
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {cell count} $hold_cells {
-    set master [[ord::get_db] findMaster $cell]
-    puts [format "eco: hold repair added %d %s, %.2f um2" $count $cell \
-      [expr {$count * double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]]
-  }
-  # Buffers on wires that cross a memory can stand up to half its 84 um from the nearest row.
-  detailed_placement -max_displacement {100 100}
-  check_placement -verbose
-  dict for {name placement} $status {
-    [$block findInst $name] setPlacementStatus $placement
-  }
-
-  # filler and decap
-  # As before the first route, the gaps are filled before the wires are drawn.
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-
-  # nets at the route's markers
-  # The router's last iterations left these where they were, so their wires are drawn afresh
-  # with the changed nets. The supply nets keep their grid.
-  dict for {name -} $marked {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched $name $net
-    }
-  }
-
-  # route of the changed nets
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: [dict size $touched] nets routed again"
-  global_route -end_incremental -allow_congestion -congestion_iterations 10 -verbose
-  set_thread_count $::env(ROUTE_THREADS)
-
-  # The router can stop on a pin without an access point (DRT-1231) on a net that the round did
-  # not touch. That net's wires are destroyed as well and the route is run again.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $reports/5_3_eco_drc.rpt \
-        -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set stopped {}
-    foreach line [split $log "\n"] {
-      if {![string match {\[ERROR DRT-*} $line]} {
-        continue
-      }
-      foreach {- pin} [regexp -all -inline {([^\s(]+/[^\s(.]+)} $line] {
-        set iterm [$block findITerm $pin]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-          dict set stopped [[$iterm getNet] getName] [$iterm getNet]
-        }
-      }
-      foreach {- name} [regexp -all -inline {net (\S+?)\.?(?:\s|$)} $line] {
-        set net [$block findNet $name]
-        if {$net ne "NULL"} {
-          dict set stopped $name $net
-        }
-      }
-    }
-    if {$attempt >= 3 || [dict size $stopped] == 0} {
-      error "eco: detailed route stopped ($message) with no net to route again"
-    }
-    dict for {name net} $stopped {
-      puts "eco: $message on net $name, whose wires are destroyed"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-} else {
-  puts "eco: no repair round, with $markers route violations and ECO_REPAIR $::env(ECO_REPAIR)"
-}
-
-# extraction of the round's route
-if {$repaired} {
-  save_stage 5_3_eco
-  read_extraction $build/5_3_eco.odb $build/5_3_eco.spef
-}
-
 # threshold swaps
 # The kit's three threshold flavours of a cell share one layout but for the implant layers, so a
 # swap changes no wire and the extracted parasitics stay valid. The driver of a pin over the slew
-# limit and the cells of a path that misses setup at SS take the next faster flavour. The cells of
-# a path that misses hold at FF take the next slower flavour where the setup slack through them is
-# over 30 ps and their loads' slew stays under 80% of the limit. On the fifth pass's route, hold
-# swaps without the slew guard slowed drivers of long nets and put setup 1.5 ns out for a round.
-# This session times FF a few picoseconds better than sign-off on some cells, hence the hold
-# margin. The scan enable is left free throughout, which also covers the shift paths. The lists
-# come from path enumeration after each round, since worst_slack kept stale values across
-# replace_cell in a trial (-1.5 ns where no path missed setup).
+# limit and the cells of a path that misses setup at SS take the next faster flavour. The cells of a
+# path that misses hold at FF take the next slower flavour where the setup slack through them is
+# over 30 ps and their loads' slew stays under 80% of the limit. This session times FF a few
+# picoseconds better than sign-off on some cells, hence the hold margin. The scan enable is left
+# free throughout, which also covers the shift paths. The lists come from path enumeration after
+# each round, since worst_slack kept stale values across replace_cell in a trial (-1.5 ns where no
+# path missed setup).
 set swap_hold_margin 10.0
 set swap_setup_margin 5.0
 set swap_setup_guard 30.0
@@ -465,9 +203,9 @@ proc path_outputs {path_end} {
   return $outputs
 }
 
-proc slew_pins {} {
-  set report $::reports/5_3_eco_swap_slew.rpt
-  report_check_types -max_slew -violators > $report
+proc electrical_pins {} {
+  set report $::reports/5_3_eco_swap_electrical.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
   set pins {}
   set file [open $report]
   foreach line [split [read $file] "\n"] {
@@ -482,49 +220,350 @@ proc slew_pins {} {
 # A driver made faster for slew is not made slower again for hold. Path ends go stale when a cell
 # is replaced, so each list is read out before the first swap.
 set slew_drivers {}
+proc threshold_swaps {stage} {
+  for {set round 1} {$round <= 4} {incr round} {
+    set before $::swapped
+    foreach name [electrical_pins] {
+      if {[get_ports -quiet $name] ne ""} {
+        continue
+      }
+      set net [get_nets -of_objects [get_pins $name]]
+      set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+      if {$driver ne "" && [swap $driver 1 "$stage round $round electrical $name"]} {
+        dict set ::slew_drivers [get_full_name [$driver instance]] 1
+      }
+    }
+    set setup_paths [lmap path_end [find_timing_paths -path_delay max -corner slow \
+        -slack_max $::swap_setup_margin -group_path_count 10000 -endpoint_path_count 1] {
+      list [get_full_name [get_property $path_end endpoint]] [path_outputs $path_end]
+    }]
+    foreach entry $setup_paths {
+      lassign $entry endpoint outputs
+      foreach pin $outputs {
+        swap $pin 1 "$stage round $round setup $endpoint"
+      }
+    }
+    set hold_paths [lmap path_end [find_timing_paths -path_delay min -corner fast \
+        -slack_max $::swap_hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+      list [get_full_name [get_property $path_end endpoint]] [path_outputs $path_end]
+    }]
+    foreach entry $hold_paths {
+      lassign $entry endpoint outputs
+      foreach pin $outputs {
+        if {[get_property $pin slack_max] > $::swap_setup_guard
+            && ![dict exists $::slew_drivers [get_full_name [$pin instance]]]} {
+          swap $pin -1 "$stage round $round hold $endpoint"
+        }
+      }
+    }
+    puts [format "eco: %s swap round %d: %d setup and %d hold endpoints within margin, %d swaps faster and %d slower in all" \
+      $stage $round [llength $setup_paths] [llength $hold_paths] [dict get $::swapped faster] [dict get $::swapped slower]]
+    if {$::swapped eq $before} {
+      break
+    }
+  }
+}
 unset_case_analysis [get_ports scan_en]
-for {set round 1} {$round <= 4} {incr round} {
-  set before $swapped
-  foreach name [slew_pins] {
-    if {[get_ports -quiet $name] ne ""} {
+threshold_swaps route
+
+# long wires
+# A pin still over the slew or capacitance limit after the swaps gets a BUFx4 at its net's driver,
+# which takes over every load. On the sixth pass's global route such misses sat behind delay
+# cells that the legalizer had put up to 26 um from their loads in the crowded inner corner.
+set long_wires {}
+foreach name [electrical_pins] {
+  if {[get_ports -quiet $name] ne ""} {
+    continue
+  }
+  set net [get_nets -of_objects [get_pins $name]]
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+  if {$driver ne "" && [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+    dict set long_wires [sta::sta_to_db_net $net] [sta::sta_to_db_pin $driver]
+  }
+}
+puts "eco: [dict size $long_wires] nets over the slew or capacitance limit after the swaps"
+
+# ECO_REPAIR 1 routes the long wires' buffers and the nets at the route's markers again, and 2
+# also runs the full repair below, whose route did not converge on the fourth pass.
+set rerouted [expr {$::env(ECO_REPAIR) >= 1 && $markers <= 300
+  && ($repaired || [dict size $long_wires] || $markers)}]
+if {$rerouted} {
+  # cells and connections before the round
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  proc connections {net} {
+    lsort [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+  }
+  set pins {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins [$net getName] [connections $net]
+    }
+  }
+
+  # repair round
+  # Fillers and decaps give their room to the repair, and the global router records the nets that
+  # it changes. Its layer adjustments and congestion iterations are those of the global route,
+  # and are set when the incremental route starts. The router also takes up every net through a
+  # GCell over capacity, and with the default 50 iterations it had not ended after 44 minutes.
+  remove_fillers
+  foreach {layer adjustment} {M2 0.25 M3 0.20 M4 0.15 M5 0.10 M6 0.10 M7 0.10} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental -allow_congestion -congestion_iterations 10
+
+  set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  if {$repaired} {
+    # port buffers
+    # Sign-off wants a buffer at each port that switches, and placement repair left some ports on
+    # combinational logic. Registers, macros, buffers and delay cells may stand on a port's net.
+    # Such an input gets a buffer at its pin that takes over every load, and such an output a buffer
+    # at its pin from its driver. The port keeps a net of its own name, since a net that keeps a
+    # port's name without the port reads as that port in a written netlist.
+    set buffered {}
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      set name [$bterm getName]
+      if {$net eq "NULL" || [$net isSpecial] || [$bterm getSigType] ne "SIGNAL" || $name in {clk ring_clk}} {
+        continue
+      }
+      set logic 0
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![regexp {^(BUF|INV|HB)} [$master getName]] && ![$master isSequential] && ![$master isBlock]} {
+          incr logic
+        }
+      }
+      if {!$logic} {
+        continue
+      }
+      lappend buffered $name
+      set box [$bterm getBBox]
+      set buffer [odb::dbInst_create $block $buffer_master port_buffer_[llength $buffered]]
+      $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $buffer setPlacementStatus PLACED
+      set inner [odb::dbNet_create $block port_buffer_net_[llength $buffered]]
+      if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+          $iterm disconnect
+          $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+      } else {
+        $net rename port_buffer_input_[llength $buffered]
+        $inner rename $name
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+        $bterm disconnect
+        $bterm connect $inner
+      }
+    }
+    puts "eco: [llength $buffered] ports given a buffer: [join $buffered {, }]"
+
+    set balance 0
+    set raised 0
+    foreach round {1 2 3} {
+      set early {}
+      foreach entry [clock_offsets $ports arrival_max_rise] {
+        lassign $entry inst offset
+        set net [[$inst findITerm CLK] getNet]
+        if {$offset < -30.0} {
+          dict lappend early [$net getName] $inst
+        } elseif {$offset > 30.0 && $round == 1} {
+          set driver [$net getFirstOutput]
+          if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+          }
+          set clock [$inst findITerm CLK]
+          $clock disconnect
+          $clock connect [[[$driver getInst] findITerm A] getNet]
+          incr raised
+        }
+      }
+      dict for {name members} $early {
+        set sum_x 0
+        set sum_y 0
+        set loads {}
+        foreach inst $members {
+          lassign [$inst getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+          lappend loads [get_pins [$inst getName]/CLK]
+        }
+        incr balance
+        set location [list [expr {$sum_x / [llength $members] / $dbu}] [expr {$sum_y / [llength $members] / $dbu}]]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $name] -load_pins $loads \
+          -location $location -buffer_name port_clock_$balance -net_name port_clock_net_$balance
+      }
+      foreach net [$block getNets] {
+        if {[string match port_clock_net_* [$net getName]]} {
+          $net setSigType CLOCK
+        }
+      }
+      report_port_registers "eco: balance round $round, $balance buffers, $raised raised" $ports
+    }
+
+    # slew and capacitance
+    # The repair reads the extracted wires, as sign-off does, so its margins are small. On the
+    # fourth pass's route, margins of 20% gave 3,663 buffers on 2,271 nets, and the round's detailed
+    # route then reached 74,510 violations at 80% of its first iteration.
+    repair_design -slew_margin 5 -cap_margin 5
+
+    # setup
+    # Removing a buffer merges two nets, whose detailed routes the incremental global router cannot
+    # join (GRT-0703), so setup repair keeps the buffers.
+    repair_timing -setup -skip_buffer_removal -repair_tns 100 -max_passes 10
+
+    # hold
+    # The delay cells are allowed for hold alone, as after the tree. The margin covers the FF paths
+    # that the two-corner session reads better than sign-off does.
+    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+    repair_timing -hold -hold_margin 10 -max_utilization 70
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+
+  # buffers on long wires
+  set wire_buffers 0
+  dict for {net driver} $long_wires {
+    incr wire_buffers
+    set box [$driver getBBox]
+    set buffer [odb::dbInst_create $block $buffer_master eco_wire_buffer_$wire_buffers]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set inner [odb::dbNet_create $block eco_wire_net_$wire_buffers]
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  puts "eco: $wire_buffers buffers on long wires"
+
+  # changed cells and nets
+  # New and resized cells are legalized among the others, which stay locked, and every net whose
+  # pins changed is routed again.
+  set touched {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $pins $name] || [dict get $pins $name] ne [connections $net])} {
+      dict set touched $name $net
+    }
+  }
+  set status {}
+  set added {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [$master getName]} {
+      dict set status $name [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
       continue
     }
-    set net [get_nets -of_objects [get_pins $name]]
-    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
-    if {$driver ne "" && [swap $driver 1 "round $round slew $name"]} {
-      dict set slew_drivers [get_full_name [$driver instance]] 1
+    if {![dict exists $masters $name]} {
+      dict incr added [$master getName]
     }
-  }
-  set setup_paths [lmap path_end [find_timing_paths -path_delay max -corner slow \
-      -slack_max $swap_setup_margin -group_path_count 10000 -endpoint_path_count 1] {
-    list [get_full_name [get_property $path_end endpoint]] [path_outputs $path_end]
-  }]
-  foreach entry $setup_paths {
-    lassign $entry endpoint outputs
-    foreach pin $outputs {
-      swap $pin 1 "round $round setup $endpoint"
-    }
-  }
-  set hold_paths [lmap path_end [find_timing_paths -path_delay min -corner fast \
-      -slack_max $swap_hold_margin -group_path_count 100000 -endpoint_path_count 1] {
-    list [get_full_name [get_property $path_end endpoint]] [path_outputs $path_end]
-  }]
-  foreach entry $hold_paths {
-    lassign $entry endpoint outputs
-    foreach pin $outputs {
-      if {[get_property $pin slack_max] > $swap_setup_guard
-          && ![dict exists $slew_drivers [get_full_name [$pin instance]]]} {
-        swap $pin -1 "round $round hold $endpoint"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
       }
     }
   }
-  puts [format "eco: swap round %d: %d setup and %d hold endpoints within margin, %d swaps faster and %d slower in all" \
-    $round [llength $setup_paths] [llength $hold_paths] [dict get $swapped faster] [dict get $swapped slower]]
-  if {$swapped eq $before} {
-    break
+  dict for {cell count} $added {
+    set master [[ord::get_db] findMaster $cell]
+    puts [format "eco: the round added %d %s, %.2f um2" $count $cell \
+      [expr {$count * double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]]
   }
+  # Buffers on wires that cross a memory can stand up to half its 84 um from the nearest row.
+  detailed_placement -max_displacement {100 100}
+  check_placement -verbose
+  dict for {name placement} $status {
+    [$block findInst $name] setPlacementStatus $placement
+  }
+
+  # filler and decap
+  # As before the first route, the gaps are filled before the wires are drawn.
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+
+  # nets at the route's markers
+  # The router's last iterations left these where they were, so their wires are drawn afresh
+  # with the changed nets. The supply nets keep their grid.
+  dict for {name -} $marked {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched $name $net
+    }
+  }
+
+  # route of the changed nets
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental -allow_congestion -congestion_iterations 10 -verbose
+  set_thread_count $::env(ROUTE_THREADS)
+
+  # The router can stop on a pin without an access point (DRT-1231) on a net that the round did
+  # not touch. That net's wires are destroyed as well and the route is run again.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $reports/5_3_eco_drc.rpt \
+        -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set stopped {}
+    foreach line [split $log "\n"] {
+      if {![string match {\[ERROR DRT-*} $line]} {
+        continue
+      }
+      foreach {- pin} [regexp -all -inline {([^\s(]+/[^\s(.]+)} $line] {
+        set iterm [$block findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          dict set stopped [[$iterm getNet] getName] [$iterm getNet]
+        }
+      }
+      foreach {- name} [regexp -all -inline {net (\S+?)\.?(?:\s|$)} $line] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+          dict set stopped $name $net
+        }
+      }
+    }
+    if {$attempt >= 3 || [dict size $stopped] == 0} {
+      error "eco: detailed route stopped ($message) with no net to route again"
+    }
+    dict for {name net} $stopped {
+      puts "eco: $message on net $name, whose wires are destroyed"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+
+  # timing of the round's route
+  save_stage 5_3_eco
+  read_extraction $build/5_3_eco.odb $build/5_3_eco.spef
+  threshold_swaps round
+} else {
+  puts "eco: no round, with $markers route violations and ECO_REPAIR $::env(ECO_REPAIR)"
 }
 close $swap_log
+
 save_stage 5_3_eco
 
 # timing of the new route
