@@ -203,6 +203,38 @@ figure.
      - -
      - -
 
+   * - Sixth pass: detailed route from the global-route stage with its repair, stopped in
+       iteration 12 at 2,610 violations
+     - 4764d59
+     - detailed route, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - Threshold swaps in the ECO stage on the fifth pass's route, the stage's own session
+     - 0ea4f35
+     - ECO stage
+     - +0.009
+     - -
+     - -0.048
+     - -
+     - -
+     - -
+
+   * - Buffer round of the ECO stage on the fifth pass's route, 25 buffers, 427 route violations at
+       the bound of 24 iterations
+     - 23a3ab7
+     - ECO stage
+     - +0.009
+     - -
+     - -0.048
+     - -
+     - -
+     - -
+
 Records
 -------
 
@@ -221,3 +253,5 @@ Records
 * `ECO round on the fourth pass's route <eco_trial.rst>`_
 * `Fifth pass <fifth_pass.rst>`_
 * `Repair on the global router's wires <wire_repair.rst>`_
+* `Sixth pass <sixth_pass.rst>`_
+* `Threshold swaps and the buffer round <threshold_swaps.rst>`_
