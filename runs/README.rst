@@ -214,9 +214,9 @@ figure.
      - -
      - -
 
-   * - Threshold swaps in the ECO stage on the fifth pass's route, the stage's own session
-     - 0ea4f35
-     - ECO stage
+   * - Threshold swaps in the ECO stage on the fifth pass's route, sign-off
+     - 23a3ab7
+     - sign-off
      - +0.009
      - -
      - -0.048

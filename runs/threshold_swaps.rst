@@ -108,9 +108,56 @@ round's extraction the stage counted 32 slew misses and no capacitance miss, aga
 the route is not usable. The default of ``ECO_REPAIR`` is now 0, so that ``make signoff`` runs the
 swaps alone, and the buffer round stays available for a route with room.
 
+Sign-off of the swaps
+=====================
+
+The stage without a round (``ECO_REPAIR=0``, the new default) and the stages after it ran at
+commit 23a3ab7 on the fifth pass's routed database, and ``signoff run --record`` ran on the result
+with 14 jobs, beside the views and the project's own checks. Sign-off read the same figures as the
+stage's session:
+
+.. code-block:: text
+
+   SIGNOFF OPEN art_top (not signed off): 22 passed; open: mutants, routing, lvs, slack, electrical
+   fail hold/func/FF | -0.048361 ns (at least 0), g_bank[5].u_bank.lane_row[11]$_DFF_P_/QN to
+        g_bank[6].u_bank.after_last[20]$_SDFF_PP0_/SI; 157 of 46396 endpoints miss
+   fail slew/func/SS | 65 pins over; worst _099845_/A 0.5056 ns (at most 0.32)
+   vt_share: pass 9973 of 87685 standard cells are SLVT, 11.37% against at most 35%
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - fifth pass, fb64d3f
+     - with the swaps, 23a3ab7
+   * - setup at SS (ns)
+     - -0.001, 1 endpoint
+     - +0.009
+   * - hold at SS (ns)
+     - -0.032, 59 endpoints
+     - -0.033, 58 endpoints
+   * - hold at TT (ns)
+     - -0.041, 53 endpoints
+     - -0.040, 4 endpoints
+   * - hold at FF (ns)
+     - -0.060, 596 endpoints
+     - -0.048, 157 endpoints
+   * - slew misses at SS, TT, FF
+     - 231, 32, 26
+     - 65, 26, 25
+   * - capacitance misses
+     - 1
+     - 1
+   * - checks passed
+     - 21
+     - 22
+
+Clocks passed, as in the fifth pass once its empty pending row had gone. Routing and LVS keep the
+route's one short. The slack and electrical rows of ``signoff/pending`` now carry these figures.
+
 What was not checked
 ====================
 
-Sign-off's own figures for the swaps are in the next section. Hold at TT was not timed by the
-stage. The swaps leave the port registers as they were (3 of 1,114 more than 30 ps from the mean
-at SS in the stage's session), and port skew is judged by sign-off.
+The swaps were not tried on a route from the new global-route stage, whose route did not finish
+(record Sixth pass). The worst SS hold path starts at the port ``scan_in[7]``, and the swaps left it
+as it was. Whether sign-off's figures repeat at another thread count was not checked.
