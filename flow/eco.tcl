@@ -36,18 +36,28 @@ report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_elec
 # routed database goes on to the threshold swaps alone, as it does with ECO_REPAIR set to 0.
 set markers 0
 set marked {}
+set supply_shorts {}
 set drc [open $reports/5_2_route_drc.rpt]
 foreach line [split [read $drc] "\n"] {
-  if {[string match "violation type:*" $line]} {
+  if {[regexp {^violation type: (\S+)} $line -> kind]} {
     incr markers
+    set names {}
   }
   foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
     dict set marked $name 1
+    lappend names $name
+  }
+  if {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x0 y0 x1 y1]
+      && $kind eq "Short" && [llength $names] == 2} {
+    set signal [lsearch -all -inline -not -regexp $names {^(VDD|VSS)$}]
+    if {[llength $signal] == 1} {
+      lappend supply_shorts [lindex $signal 0] [list $x0 $y0 $x1 $y1]
+    }
   }
 }
 close $drc
 puts "eco: the route has $markers violations"
-set repaired [expr {$::env(ECO_REPAIR) >= 3 && $markers <= 300}]
+set repaired [expr {$::env(ECO_REPAIR) >= 2 && $markers <= 300}]
 
 # port registers
 # Registers on a port path must stay within 5% of the period of the mean clock arrival. On the
@@ -266,30 +276,36 @@ proc threshold_swaps {stage} {
 unset_case_analysis [get_ports scan_en]
 threshold_swaps route
 
-# long wires
-# A pin still over the slew or capacitance limit after the swaps gets a BUFx4 at its net's driver,
-# which takes over every load. On the sixth pass's global route such misses sat behind delay
-# cells that the legalizer had put up to 26 um from their loads in the crowded inner corner.
-set long_wires {}
-foreach name [electrical_pins] {
-  if {[get_ports -quiet $name] ne ""} {
-    continue
+# nets over the limits
+# A pin still over the slew or capacitance limit after the swaps is repaired in the round at its
+# net's driver. On the fifth pass's route they were long nets of the return crossbar's row
+# registers, of delay cells placed far from their loads in the crowded inner corner, and of small
+# buffers with ten loads.
+proc long_wires {} {
+  set wires {}
+  foreach name [electrical_pins] {
+    if {[get_ports -quiet $name] ne ""} {
+      continue
+    }
+    set net [get_nets -of_objects [get_pins $name]]
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+    if {$driver ne "" && [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+      dict set wires [get_full_name $net] [get_full_name $driver]
+    }
   }
-  set net [get_nets -of_objects [get_pins $name]]
-  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
-  if {$driver ne "" && [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
-    dict set long_wires [sta::sta_to_db_net $net] [sta::sta_to_db_pin $driver]
-  }
+  return $wires
 }
+set long_wires [long_wires]
 puts "eco: [dict size $long_wires] nets over the slew or capacitance limit after the swaps"
 
 # hold endpoints
 # The endpoints that still miss hold after the swaps, mostly scan inputs and memory data inputs,
-# have hundreds of picoseconds of setup slack at SS, so a delay cell at the pin repairs them. The
-# memory pins are left out. Their nearest rows lie across a channel under a placement blockage, up
-# to 43 um away, and in a trial 652 of the 911 route markers after iteration 2 lay on the nets of
-# their delay cells. This session times both corners within a picosecond of sign-off on the fifth
-# pass's route, hence the small margin.
+# have hundreds of picoseconds of setup slack at SS, so a delay cell repairs them. A register
+# takes it at its pin. A memory pin takes it at the input of its driver, an inverter in the rows,
+# since the memories' nearest rows lie across a channel under a placement blockage, and in a trial
+# with the cells at the memory pins 652 of the 911 route markers after iteration 2 lay on their
+# nets. This session times both corners within a picosecond of sign-off on the fifth pass's route,
+# hence the small margin.
 set hold_margin {fast 4.0 slow 4.0}
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 proc hold_endpoints {} {
@@ -301,23 +317,52 @@ proc hold_endpoints {} {
     }]
     foreach entry $found {
       lassign $entry pin slack
-      if {![$pin is_top_level_port] && ![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      if {![$pin is_top_level_port]} {
         dict lappend ends [get_full_name $pin] $corner $slack
       }
     }
   }
   return $ends
 }
+
+proc pin_center {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+proc hold_target {pin} {
+  if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    return [list $pin {*}[pin_center $pin]]
+  }
+  set net [get_nets -of_objects $pin]
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+  if {$driver eq "" || [llength [get_pins -of_objects $net -filter "direction==input"]] != 1} {
+    return ""
+  }
+  set master [[sta::sta_to_db_inst [$driver instance]] getMaster]
+  set inputs [get_pins -of_objects [$driver instance] -filter "direction==input"]
+  if {[$master isBlock] || [$master isSequential] || [llength $inputs] != 1} {
+    return ""
+  }
+  return [list [lindex $inputs 0] {*}[pin_center [lindex $inputs 0]]]
+}
 set hold_ends [hold_endpoints]
 puts "eco: [dict size $hold_ends] hold endpoints within the margin after the swaps"
 
-# ECO_REPAIR 1 puts delay cells at the hold endpoints, 2 also buffers the long wires, and 3 also
-# runs the full repair below, whose route did not converge on the fourth pass. Each level routes
-# the nets at the route's markers again.
+# ECO_REPAIR 1 repairs the nets over the limits at their drivers and puts delay cells at the hold
+# endpoints, and 2 also runs the full repair below, whose route did not converge on the fourth
+# pass. Each level routes the nets at the route's markers again. A second round follows when the
+# first round's route leaves hold endpoints within the margin. On the fifth pass's route the
+# router's search and repair shortened the wires of three memory outputs near the new cells, and
+# their hold went from +4.4 ps to -16.1 ps at SS.
 set rerouted [expr {$::env(ECO_REPAIR) >= 1 && $markers <= 300
-  && ($repaired || [dict size $hold_ends] || $markers
-      || ($::env(ECO_REPAIR) >= 2 && [dict size $long_wires]))}]
-if {$rerouted} {
+  && ($repaired || [dict size $hold_ends] || $markers || [dict size $long_wires])}]
+set pass 0
+set hold_count 0
+set hold_cell_at {}
+set stopped_before {}
+while {$rerouted} {
+  incr pass
   # cells and connections before the round
   set masters {}
   foreach inst [$block getInsts] {
@@ -456,61 +501,282 @@ if {$rerouted} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
 
-  # buffers on long wires
+  # drivers of nets over the limits
+  # A logic driver takes the smallest larger size of its cell that brings every pin of its net
+  # under 90% of the slew limit, judged on the extracted wires, which stay valid while only the
+  # driver changes. Where no size does, the wire itself is too long, and the loads beyond half the
+  # net's reach get a BUFx6f at their centre. A register or a delay cell gets a BUFx6f at its output
+  # that takes over the loads, so that the register's clock net is not routed again.
+  set slew_target [expr {0.9 * 320.0}]
+  set sized 0
   set wire_buffers 0
-  if {$::env(ECO_REPAIR) < 2} {
-    set long_wires {}
+  proc net_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
   }
-  dict for {net driver} $long_wires {
-    incr wire_buffers
-    set box [$driver getBBox]
-    set buffer [odb::dbInst_create $block $buffer_master eco_wire_buffer_$wire_buffers]
-    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    $buffer setPlacementStatus PLACED
-    set inner [odb::dbNet_create $block eco_wire_net_$wire_buffers]
-    foreach iterm [$net getITerms] {
-      if {$iterm ne $driver} {
-        $iterm disconnect
-        $iterm connect $inner
+  proc larger_sizes {master} {
+    if {![regexp {^(.+?)x([0-9p]+f?)_ASAP7_75t_(R|L|SL)$} $master -> base - vt]} {
+      return {}
+    }
+    set current [[[ord::get_db] findMaster $master] getWidth]
+    set sizes {}
+    foreach cell [get_lib_cells */${base}x*_ASAP7_75t_$vt] {
+      set name [get_name $cell]
+      if {![regexp "^${base}x\[0-9p\]+f?_ASAP7_75t_$vt\$" $name]} {
+        continue
+      }
+      set allowed 1
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name] && ![string match $pattern $master]} {
+          set allowed 0
+        }
+      }
+      set width [[[ord::get_db] findMaster $name] getWidth]
+      if {$allowed && $width > $current} {
+        lappend sizes [list $name $width]
       }
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
+    return [lmap entry [lsort -integer -index 1 $sizes] {lindex $entry 0}]
   }
-  puts "eco: $wire_buffers buffers on long wires"
+  if {$::env(ECO_REPAIR) < 1} {
+    set long_wires {}
+  }
+  dict for {name driver_name} $long_wires {
+    set net [get_nets $name]
+    set driver [get_pins $driver_name]
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    set master [[$inst getMaster] getName]
+    set before [net_slew $net]
+    set sizes {}
+    if {![[$inst getMaster] isSequential] && ![string match HB* $master]} {
+      set sizes [larger_sizes $master]
+    }
+    set best [list $master $before]
+    foreach size $sizes {
+      replace_cell [$driver instance] [lindex [get_lib_cells */$size] 0]
+      set slew [net_slew $net]
+      if {$slew < [lindex $best 1]} {
+        set best [list $size $slew]
+      }
+      if {$slew < $slew_target} {
+        break
+      }
+    }
+    if {[lindex $best 1] < $slew_target} {
+      replace_cell [$driver instance] [lindex [get_lib_cells */[lindex $best 0]] 0]
+      incr sized
+      puts [format "eco: %s sized from %s to %s, slew %.0f to %.0f ps" $name $master \
+        [lindex $best 0] $before [lindex $best 1]]
+      continue
+    }
+    replace_cell [$driver instance] [lindex [get_lib_cells */$master] 0]
+    incr wire_buffers
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    if {[llength $sizes]} {
+      # split at the far loads
+      lassign [pin_center $driver] dx dy
+      set distances [lmap load $loads {
+        lassign [pin_center $load] lx ly
+        expr {abs($lx - $dx) + abs($ly - $dy)}
+      }]
+      set reach [tcl::mathfunc::max {*}$distances]
+      set far {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $loads distance $distances {
+        if {$distance > 0.5 * $reach} {
+          lappend far $load
+          lassign [pin_center $load] lx ly
+          set sum_x [expr {$sum_x + $lx}]
+          set sum_y [expr {$sum_y + $ly}]
+        }
+      }
+      set location [list [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net -load_pins $far -location $location \
+        -buffer_name eco_wire_buffer_$wire_buffers -net_name eco_wire_net_$wire_buffers
+      puts [format "eco: %s split, %d of %d loads beyond %.0f um buffered at %.1f %.1f, slew %.0f ps before, %.0f ps with %s" \
+        $name [llength $far] [llength $loads] [expr {0.5 * $reach}] {*}$location $before {*}[lreverse $best]]
+      continue
+    }
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net -load_pins $loads \
+      -location [pin_center $driver] -buffer_name eco_wire_buffer_$wire_buffers \
+      -net_name eco_wire_net_$wire_buffers
+    puts [format "eco: %s buffered at %s, slew %.0f ps before" $name $driver_name $before]
+  }
+  puts "eco: $sized drivers sized and $wire_buffers buffers on long wires"
+  set hold_ends [hold_endpoints]
 
   # delay cells at hold endpoints
-  # Each endpoint within the margin gets the smallest delay cell at its pin, and in later rounds
-  # its delay cell takes the next size, or a second one when the largest is not enough. The new
-  # nets have no parasitics until the round's extraction, so the cells' delays read a little low.
+  # Each endpoint within the margin gets the smallest delay cell, and in later rounds its delay
+  # cell takes the next size, or a second one when the largest is not enough. The new nets have no
+  # parasitics until the round's extraction, so the cells' delays read a little low.
   unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
-  set hold_count 0
   for {set round 1} {$round <= 6 && [dict size $hold_ends]} {incr round} {
     dict for {name slacks} $hold_ends {
       set pin [get_pins $name]
-      if {[get_property $pin slack_max] < 150.0} {
-        puts "eco: hold endpoint $name left alone, with [get_property $pin slack_max] ps of setup slack"
-        continue
-      }
-      set net [get_nets -of_objects $pin]
-      set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
-      if {$driver ne "" && [string match eco_hold_* [get_full_name [$driver instance]]]} {
-        set index [lsearch $hold_cells [[[sta::sta_to_db_inst [$driver instance]] getMaster] getName]]
+      if {[dict exists $hold_cell_at $name]} {
+        set cell [get_cells [dict get $hold_cell_at $name]]
+        set index [lsearch $hold_cells [get_name [get_lib_cells -of_objects $cell]]]
         if {$index >= 0 && $index < [llength $hold_cells] - 1} {
-          replace_cell [$driver instance] [lindex [get_lib_cells */[lindex $hold_cells [expr {$index + 1}]]] 0]
+          replace_cell $cell [lindex [get_lib_cells */[lindex $hold_cells [expr {$index + 1}]]] 0]
           continue
         }
       }
+      set target [hold_target $pin]
+      if {$target eq ""} {
+        puts "eco: hold endpoint $name left alone, with no driver of one input in the rows"
+        continue
+      }
+      lassign $target load x y
+      if {[get_property $load slack_max] < 150.0} {
+        puts "eco: hold endpoint $name left alone, with [get_property $load slack_max] ps of setup slack"
+        continue
+      }
       incr hold_count
-      set box [[sta::sta_to_db_pin $pin] getBBox]
-      insert_buffer -buffer_cell [lindex $hold_cells 0] -net $net -load_pins $pin \
-        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
-        -buffer_name eco_hold_$hold_count -net_name eco_hold_net_$hold_count
+      insert_buffer -buffer_cell [lindex $hold_cells 0] -net [get_nets -of_objects $load] -load_pins $load \
+        -location [list $x $y] -buffer_name eco_hold_$hold_count -net_name eco_hold_net_$hold_count
+      set cell [lindex [get_pins -of_objects [get_nets -of_objects $load] -filter "direction==output"] 0]
+      dict set hold_cell_at $name [get_full_name [$cell instance]]
     }
     set hold_ends [hold_endpoints]
     puts "eco: hold round $round, $hold_count delay cells, [dict size $hold_ends] endpoints still within the margin"
   }
   set_dont_use $::env(DONT_USE_CELLS)
+
+  # pins under the grid's via stacks
+  # The grid joins M2 to M9 at every rail under each M9 strap, so a pin under a stack column has
+  # only 0.51 um of M3 between two stack pads. On the fifth pass's route the inverter that drives
+  # g_bank[4].u_bank.write_data[204] and the register that it feeds both had their pins under one
+  # column, and their net shorted to a pad in every route. The smallest cell of a net shorted to a
+  # supply, with a pin within 0.3 um across and 1.5 um along the column of the marker, moves to the
+  # nearest place in its row or the two rows on either side where only fillers stand and its pin
+  # is 0.35 um or more from the column, and its nets are routed again. The legalizer alone put it
+  # back on its old site. Where no such place is free, as round that inverter, the cell swaps
+  # places with the nearest cell of the same width.
+  set moved {}
+  foreach {name box} $supply_shorts {
+    lassign $box x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2.0 * $dbu}]
+    set y [expr {($y0 + $y1) / 2.0 * $dbu}]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set chosen ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [$iterm getBBox]
+      set px [expr {([$pin xMin] + [$pin xMax]) / 2.0}]
+      set py [expr {([$pin yMin] + [$pin yMax]) / 2.0}]
+      if {[$master isBlock] || abs($px - $x) > 0.3 * $dbu || abs($py - $y) > 1.5 * $dbu} {
+        continue
+      }
+      set area [expr {[$master getWidth] * [$master getHeight]}]
+      if {$chosen eq "" || $area < [lindex $chosen 1]} {
+        set chosen [list $inst $area $px]
+      }
+    }
+    if {$chosen eq ""} {
+      puts "eco: no cell of $name near its short to a supply at $x0 $y0"
+      continue
+    }
+    lassign $chosen inst - px
+    lassign [$inst getLocation] ix iy
+    set width [[$inst getMaster] getWidth]
+    set spot ""
+    foreach rise {0 270 -270 540 -540} {
+      set taken {}
+      foreach other [$block getInsts] {
+        set box [$other getBBox]
+        if {$other ne $inst && [$box yMin] < $iy + $rise + 270 && [$box yMax] > $iy + $rise
+            && [$box xMax] > $ix - 5000 && [$box xMin] < $ix + 5000
+            && ![regexp {^(FILLER|DECAP)} [[$other getMaster] getName]]} {
+          lappend taken [list [$box xMin] [$box xMax]]
+        }
+      }
+      for {set step 0} {$step <= 80} {incr step} {
+        foreach side {1 -1} {
+          set shift [expr {$side * $step * 54}]
+          if {abs($px + $shift - $x) < 0.35 * $dbu
+              || ($spot ne "" && abs($shift) + abs($rise) >= abs([lindex $spot 0]) + abs([lindex $spot 1]))} {
+            continue
+          }
+          set free 1
+          foreach span $taken {
+            if {[lindex $span 0] < $ix + $shift + $width && [lindex $span 1] > $ix + $shift} {
+              set free 0
+            }
+          }
+          if {$free} {
+            set spot [list $shift $rise]
+          }
+        }
+      }
+    }
+    if {$spot eq ""} {
+      # swap with a cell of the same width
+      # The partner's pins come under the column, so none of its nets may have a pin there
+      # already.
+      set partner ""
+      foreach other [$block getInsts] {
+        set box [$other getBBox]
+        lassign [$other getLocation] ox oy
+        if {$other eq $inst || [[$other getMaster] getWidth] != $width || [[$other getMaster] isBlock]
+            || [regexp {^(FILLER|DECAP|TAP)} [[$other getMaster] getName]]
+            || abs($oy - $iy) > 540 || abs($ox - $ix) > 5000 || abs($px + $ox - $ix - $x) < 0.35 * $dbu} {
+          continue
+        }
+        set clear 1
+        foreach iterm [$other getITerms] {
+          set other_net [$iterm getNet]
+          if {$other_net eq "NULL" || [$other_net isSpecial]} {
+            continue
+          }
+          foreach pin [$other_net getITerms] {
+            set pin_box [$pin getBBox]
+            if {[$pin getInst] ne $other && abs(([$pin_box xMin] + [$pin_box xMax]) / 2.0 - $x) < 0.3 * $dbu} {
+              set clear 0
+            }
+          }
+        }
+        set cost [expr {abs($ox - $ix) + abs($oy - $iy)}]
+        if {$clear && ($partner eq "" || $cost < [lindex $partner 1])} {
+          set partner [list $other $cost]
+        }
+      }
+      if {$partner eq ""} {
+        puts "eco: no free site or partner for [$inst getName] near the via stack column at [expr {$x / $dbu}] um"
+        continue
+      }
+      set other [lindex $partner 0]
+      set orient [$inst getOrient]
+      lassign [$other getLocation] ox oy
+      $inst setOrient [$other getOrient]
+      $inst setLocation $ox $oy
+      $other setOrient $orient
+      $other setLocation $ix $iy
+      dict set moved [$inst getName] [list $name $x]
+      dict set moved [$other getName] {}
+      puts [format "eco: %s swapped with %s, %.3f um along and %.2f um across its row, away from the via stack column at %.3f um" \
+        [$inst getName] [$other getName] [expr {($ox - $ix) / double($dbu)}] [expr {($oy - $iy) / double($dbu)}] [expr {$x / $dbu}]]
+      continue
+    }
+    lassign $spot shift rise
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] == $iy + $rise && [$box xMin] <= $ix + $shift && [$box xMax] >= $ix + $shift + $width} {
+        $inst setOrient [$row getOrient]
+      }
+    }
+    $inst setLocation [expr {$ix + $shift}] [expr {$iy + $rise}]
+    dict set moved [$inst getName] [list $name $x]
+    puts [format "eco: %s moved %.3f um along and %.2f um across its row, away from the via stack column at %.3f um" \
+      [$inst getName] [expr {$shift / double($dbu)}] [expr {$rise / double($dbu)}] [expr {$x / $dbu}]]
+  }
 
   # changed cells and nets
   # New and resized cells are legalized among the others, which stay locked, and every net whose
@@ -527,7 +793,8 @@ if {$rerouted} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [$inst getMaster]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [$master getName]} {
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [$master getName]
+        && ![dict exists $moved $name]} {
       dict set status $name [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
       continue
@@ -612,6 +879,21 @@ if {$rerouted} {
     puts "eco: [llength $unplaced] changed cells without a legal site within $reach um"
   }
   check_placement -verbose
+  dict for {name entry} $moved {
+    if {$entry eq ""} {
+      continue
+    }
+    lassign $entry net x
+    set iterm ""
+    foreach candidate [[$block findInst $name] getITerms] {
+      if {[$candidate getNet] ne "NULL" && [[$candidate getNet] getName] eq $net} {
+        set iterm $candidate
+      }
+    }
+    set box [$iterm getBBox]
+    puts [format "eco: %s placed with its pin %.3f um from the column" $name \
+      [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $x) / $dbu}]]
+  }
   dict for {name placement} $status {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {
@@ -627,8 +909,9 @@ if {$rerouted} {
 
   # nets at the route's markers
   # The router's last iterations left these where they were, so their wires are drawn afresh
-  # with the changed nets. The supply nets keep their grid.
-  dict for {name -} $marked {
+  # with the changed nets, as are those of a net on which an earlier round's route stopped. The
+  # supply nets keep their grid.
+  dict for {name -} [dict merge $marked $stopped_before] {
     set net [$block findNet $name]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched $name $net
@@ -682,6 +965,7 @@ if {$rerouted} {
       error "eco: detailed route stopped ($message) with no net to route again"
     }
     dict for {name net} $stopped {
+      dict set stopped_before $name 1
       puts "eco: $message on net $name, whose wires are destroyed"
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -693,7 +977,16 @@ if {$rerouted} {
   save_stage 5_3_eco
   read_extraction $build/5_3_eco.odb $build/5_3_eco.spef
   threshold_swaps round
-} else {
+  set hold_ends [hold_endpoints]
+  set long_wires [long_wires]
+  puts "eco: round $pass leaves [dict size $hold_ends] hold endpoints within the margin and [dict size $long_wires] nets over the limits"
+  set repaired 0
+  set marked {}
+  set supply_shorts {}
+  set long_wires {}
+  set rerouted [expr {$pass < 2 && [dict size $hold_ends]}]
+}
+if {!$pass} {
   puts "eco: no round, with $markers route violations and ECO_REPAIR $::env(ECO_REPAIR)"
 }
 close $swap_log
