@@ -974,8 +974,11 @@ while {$rerouted} {
   }
 
   # timing of the round's route
-  save_stage 5_3_eco
-  read_extraction $build/5_3_eco.odb $build/5_3_eco.spef
+  # Each round keeps its database under a name of its own. Make deletes the stage's target when
+  # the stage is stopped, and a run stopped in its second round lost its first round's database
+  # that way.
+  save_stage 5_3_eco_round$pass
+  read_extraction $build/5_3_eco_round$pass.odb $build/5_3_eco_round$pass.spef
   threshold_swaps round
   set hold_ends [hold_endpoints]
   set long_wires [long_wires]
