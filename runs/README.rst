@@ -256,6 +256,17 @@ figure.
      - -
      - -
 
+   * - ECO round with slew drivers, memory-pin delay cells and the cell swap, first round routed,
+       second round stopped, database lost before sign-off
+     - d5d998f
+     - ECO stage, first round
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
 Records
 -------
 
@@ -277,3 +288,4 @@ Records
 * `Sixth pass <sixth_pass.rst>`_
 * `Threshold swaps and the buffer round <threshold_swaps.rst>`_
 * `Delay cells in the ECO stage <hold_eco.rst>`_
+* `Slew drivers, memory-pin hold and the via-stack short <eco_rounds.rst>`_
