@@ -162,15 +162,18 @@ proc flavour {master step} {
   return $name
 }
 
-# Clock cells, clock gates, memories and physical cells keep their flavour.
-proc swappable {inst} {
+# Clock gates, memories and physical cells keep their flavour, and so do clock buffers but for
+# the driver of a clock net over the slew limit. On the fifth pass's route the tree net
+# clknet_3_6_0_clk reached three leaf buffers at 0.328 ns, and the faster flavour of its driver
+# took that to 0.322 ns and moved its leaves' arrival by a few picoseconds.
+proc swappable {inst {clock 0}} {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE" || [string match ICG* [$master getName]]} {
     return 0
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK" && !$clock} {
       return 0
     }
   }
@@ -185,11 +188,11 @@ proc slowest_load {pin} {
   return $worst
 }
 
-proc swap {pin step reason} {
+proc swap {pin step reason {clock 0}} {
   set inst [sta::sta_to_db_inst [$pin instance]]
   set master [[$inst getMaster] getName]
   set name [flavour $master $step]
-  if {$name eq "" || ![swappable $inst]} {
+  if {$name eq "" || ![swappable $inst $clock]} {
     return 0
   }
   replace_cell [$pin instance] [lindex [get_lib_cells */$name] 0]
@@ -239,7 +242,7 @@ proc threshold_swaps {stage} {
       }
       set net [get_nets -of_objects [get_pins $name]]
       set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
-      if {$driver ne "" && [swap $driver 1 "$stage round $round electrical $name"]} {
+      if {$driver ne "" && [swap $driver 1 "$stage round $round electrical $name" 1]} {
         dict set ::slew_drivers [get_full_name [$driver instance]] 1
       }
     }
@@ -504,9 +507,12 @@ while {$rerouted} {
   # drivers of nets over the limits
   # A logic driver takes the smallest larger size of its cell that brings every pin of its net
   # under 90% of the slew limit, judged on the extracted wires, which stay valid while only the
-  # driver changes. Where no size does, the wire itself is too long, and the loads beyond half the
-  # net's reach get a BUFx6f at their centre. A register or a delay cell gets a BUFx6f at its output
-  # that takes over the loads, so that the register's clock net is not routed again.
+  # driver changes. Where no size does, and on the nets of registers and delay cells, the wire
+  # itself is too long. The loads beyond half the net's reach then get a BUFx6f halfway between the
+  # driver and their centre, and the register's clock net is not routed again. On the fifth pass's
+  # route a BUFx6f at the driver of such a net left its far loads at up to 0.503 ns, since the
+  # wire's resistance sets their slew, and one at the far loads' centre left the driver a wire as
+  # long as before.
   set slew_target [expr {0.9 * 320.0}]
   set sized 0
   set wire_buffers 0
@@ -575,36 +581,28 @@ while {$rerouted} {
     replace_cell [$driver instance] [lindex [get_lib_cells */$master] 0]
     incr wire_buffers
     set loads [get_pins -of_objects $net -filter "direction==input"]
-    if {[llength $sizes]} {
-      # split at the far loads
-      lassign [pin_center $driver] dx dy
-      set distances [lmap load $loads {
+    lassign [pin_center $driver] dx dy
+    set distances [lmap load $loads {
+      lassign [pin_center $load] lx ly
+      expr {abs($lx - $dx) + abs($ly - $dy)}
+    }]
+    set reach [tcl::mathfunc::max {*}$distances]
+    set far {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads distance $distances {
+      if {$distance > 0.5 * $reach} {
+        lappend far $load
         lassign [pin_center $load] lx ly
-        expr {abs($lx - $dx) + abs($ly - $dy)}
-      }]
-      set reach [tcl::mathfunc::max {*}$distances]
-      set far {}
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach load $loads distance $distances {
-        if {$distance > 0.5 * $reach} {
-          lappend far $load
-          lassign [pin_center $load] lx ly
-          set sum_x [expr {$sum_x + $lx}]
-          set sum_y [expr {$sum_y + $ly}]
-        }
+        set sum_x [expr {$sum_x + $lx}]
+        set sum_y [expr {$sum_y + $ly}]
       }
-      set location [list [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
-      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net -load_pins $far -location $location \
-        -buffer_name eco_wire_buffer_$wire_buffers -net_name eco_wire_net_$wire_buffers
-      puts [format "eco: %s split, %d of %d loads beyond %.0f um buffered at %.1f %.1f, slew %.0f ps before, %.0f ps with %s" \
-        $name [llength $far] [llength $loads] [expr {0.5 * $reach}] {*}$location $before {*}[lreverse $best]]
-      continue
     }
-    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net -load_pins $loads \
-      -location [pin_center $driver] -buffer_name eco_wire_buffer_$wire_buffers \
-      -net_name eco_wire_net_$wire_buffers
-    puts [format "eco: %s buffered at %s, slew %.0f ps before" $name $driver_name $before]
+    set location [list [expr {($dx + $sum_x / [llength $far]) / 2.0}] [expr {($dy + $sum_y / [llength $far]) / 2.0}]]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net -load_pins $far -location $location \
+      -buffer_name eco_wire_buffer_$wire_buffers -net_name eco_wire_net_$wire_buffers
+    puts [format "eco: %s, %d of %d loads beyond %.0f um take a repeater at %.1f %.1f, slew %.0f ps before, %.0f ps with %s" \
+      $name [llength $far] [llength $loads] [expr {0.5 * $reach}] {*}$location $before {*}[lreverse $best]]
   }
   puts "eco: $sized drivers sized and $wire_buffers buffers on long wires"
   set hold_ends [hold_endpoints]

@@ -158,6 +158,29 @@ The second round put 5 delay cells at the endpoints left within the margin. It w
 its cells were being placed, for lack of time. Make then deleted the stage's database, which held the first round's result, so no sign-off ran on it. Each round now
 saves its database under a name of its own, ``5_3_eco_round1.odb`` and so on.
 
+Repeaters and the clock driver
+==============================
+
+After this run the stage was changed as the reports above suggest. A net that no size repairs,
+and every net of a register or a delay cell, now gets its BUFx6f halfway between the driver and
+the centre of the loads beyond half the net's reach, and the driver keeps its size. The swaps may
+give a clock driver over the slew limit its faster flavour, so ``clkbuf_3_6_0_clk`` becomes
+``BUFx12f_ASAP7_75t_SL``. The stage ran at that code on the same database up to its route and was
+stopped there:
+
+.. code-block:: text
+
+   eco: 243 hold endpoints within the margin after the swaps
+   eco: _005488_, 1 of 2 loads beyond 63 um take a repeater at 191.6 115.2, slew 403 ps before, 403 ps with SDFHx3_ASAP7_75t_SL
+   eco: 8 drivers sized and 17 buffers on long wires
+   eco: hold round 6, 263 delay cells, 0 endpoints still within the margin
+   eco: _070191_ placed with its pin 1.132 um from the column
+   eco: 535 nets routed again
+
+With the clock driver's faster flavour, 243 hold endpoints lay within the margin after the swaps,
+against 290, and the round placed 263 delay cells against 308. Its route, extraction and
+sign-off have not run.
+
 Sign-off
 ========
 
@@ -174,7 +197,8 @@ three ``out_data`` inputs after the route, and the shift mode, were not timed. T
 route did not run. Scratch sessions measured the drivers, the delay cells' setup slack and the
 sizes of ``clkbuf_3_6_0_clk``. Its faster flavour took its three leaves to 0.322 ns and the hold
 of ``out_data[63]`` at SS from -16.1 to -9.3 ps. BUFx16f took the leaves to 0.3196 ns in the same
-flavour and to 0.315 ns in the faster one. The stage makes neither change yet.
+flavour and to 0.315 ns in the faster one, but it is wider than the driver and would move the
+tree net's pins.
 
-Next steps, from the reports above: a buffer halfway along a long wire instead of at its driver,
-a split that keeps the driver's larger size, and the clock driver's flavour.
+The repeaters halfway along the wires and the clock driver's flavour have not been routed or
+timed after a route.
