@@ -292,7 +292,11 @@ proc long_wires {} {
     }
     set net [get_nets -of_objects [get_pins $name]]
     set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
-    if {$driver ne "" && [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+    if {$driver eq ""} {
+      continue
+    }
+    set master [[[sta::sta_to_db_inst [$driver instance]] getMaster] getName]
+    if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK" || [string match BUF* $master]} {
       dict set wires [get_full_name $net] [get_full_name $driver]
     }
   }
@@ -547,6 +551,30 @@ while {$rerouted} {
     }
     return [lmap entry [lsort -integer -index 1 $sizes] {lindex $entry 0}]
   }
+
+  # clock drivers over the slew limit
+  # A clock buffer takes the smallest larger size that brings its net under 97% of the limit
+  # without taking the net at its input over it. The legalizer clears the fillers and decaps
+  # beside it, and both its nets are routed again. On the fifth pass's route clknet_3_6_0_clk
+  # reached three leaf buffers at 0.322 ns with the faster flavour of its BUFx12f, 0.315 ns with a
+  # BUFx16f and 0.313 ns with a BUFx24.
+  proc clock_driver {net driver master before} {
+    set input [get_nets -of_objects [get_pins -of_objects [$driver instance] -filter "direction==input"]]
+    foreach size [larger_sizes $master] {
+      replace_cell [$driver instance] [lindex [get_lib_cells */$size] 0]
+      set slew [net_slew $net]
+      set upstream [net_slew $input]
+      if {$slew < 0.97 * 320.0 && $upstream < 0.97 * 320.0} {
+        incr ::sized
+        puts [format "eco: clock net %s sized from %s to %s, slew %.0f to %.0f ps, %.0f ps at its input" \
+          [get_full_name $net] $master $size $before $slew $upstream]
+        return
+      }
+    }
+    replace_cell [$driver instance] [lindex [get_lib_cells */$master] 0]
+    puts [format "eco: clock net %s left at %.0f ps, with no size of %s under 97%% of the limit" \
+      [get_full_name $net] $before $master]
+  }
   if {$::env(ECO_REPAIR) < 1} {
     set long_wires {}
   }
@@ -561,6 +589,10 @@ while {$rerouted} {
       set sizes [larger_sizes $master]
     }
     set best [list $master $before]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      clock_driver $net $driver $master $before
+      continue
+    }
     foreach size $sizes {
       replace_cell [$driver instance] [lindex [get_lib_cells */$size] 0]
       set slew [net_slew $net]
