@@ -554,26 +554,37 @@ while {$rerouted} {
 
   # clock drivers over the slew limit
   # A clock buffer takes the smallest larger size that brings its net under 97% of the limit
-  # without taking the net at its input over it. The legalizer clears the fillers and decaps
-  # beside it, and both its nets are routed again. On the fifth pass's route clknet_3_6_0_clk
-  # reached three leaf buffers at 0.322 ns with the faster flavour of its BUFx12f, 0.315 ns with a
-  # BUFx16f and 0.313 ns with a BUFx24.
+  # without taking the net at its input over it, or else the size that brings it lowest under the
+  # limit. The legalizer clears the fillers and decaps beside it, and both its nets are routed
+  # again. On the fifth pass's route clknet_3_6_0_clk reached three leaf buffers at 0.322 ns with
+  # the faster flavour of its BUFx12f, 0.315 ns with a BUFx16f and 0.313 ns with a BUFx24.
   proc clock_driver {net driver master before} {
     set input [get_nets -of_objects [get_pins -of_objects [$driver instance] -filter "direction==input"]]
+    set best ""
     foreach size [larger_sizes $master] {
       replace_cell [$driver instance] [lindex [get_lib_cells */$size] 0]
       set slew [net_slew $net]
       set upstream [net_slew $input]
+      puts [format "eco: clock net %s with %s, slew %.0f ps, %.0f ps at its input" [get_full_name $net] $size $slew $upstream]
       if {$slew < 0.97 * 320.0 && $upstream < 0.97 * 320.0} {
-        incr ::sized
-        puts [format "eco: clock net %s sized from %s to %s, slew %.0f to %.0f ps, %.0f ps at its input" \
-          [get_full_name $net] $master $size $before $slew $upstream]
-        return
+        set best [list $size $slew $upstream]
+        break
+      }
+      if {$slew < 320.0 && $upstream < 320.0 && ($best eq "" || $slew < [lindex $best 1])} {
+        set best [list $size $slew $upstream]
       }
     }
-    replace_cell [$driver instance] [lindex [get_lib_cells */$master] 0]
-    puts [format "eco: clock net %s left at %.0f ps, with no size of %s under 97%% of the limit" \
-      [get_full_name $net] $before $master]
+    if {$best eq ""} {
+      replace_cell [$driver instance] [lindex [get_lib_cells */$master] 0]
+      puts [format "eco: clock net %s left at %.0f ps, with no size of %s under the limit" \
+        [get_full_name $net] $before $master]
+      return
+    }
+    lassign $best size slew upstream
+    replace_cell [$driver instance] [lindex [get_lib_cells */$size] 0]
+    incr ::sized
+    puts [format "eco: clock net %s sized from %s to %s, slew %.0f to %.0f ps, %.0f ps at its input" \
+      [get_full_name $net] $master $size $before $slew $upstream]
   }
   if {$::env(ECO_REPAIR) < 1} {
     set long_wires {}
