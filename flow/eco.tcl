@@ -398,13 +398,13 @@ while {$rerouted} {
   global_route -start_incremental -allow_congestion -congestion_iterations 10
 
   set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-  if {$repaired} {
+  if {$pass == 1} {
     # port buffers
-    # Sign-off wants a buffer at each port that switches, and placement repair left some ports on
-    # combinational logic. Registers, macros, buffers and delay cells may stand on a port's net.
-    # Such an input gets a buffer at its pin that takes over every load, and such an output a buffer
-    # at its pin from its driver. The port keeps a net of its own name, since a net that keeps a
-    # port's name without the port reads as that port in a written netlist.
+    # Sign-off wants a buffer at each port that switches, and placement repair left 16 ports of the
+    # fifth pass on combinational logic. Registers, macros, buffers and delay cells may stand on a
+    # port's net. Such an input gets a buffer at its pin that takes over every load, and such an
+    # output a buffer at its pin from its driver. The port keeps a net of its own name, since a net
+    # that keeps a port's name without the port reads as that port in a written netlist.
     set buffered {}
     foreach bterm [$block getBTerms] {
       set net [$bterm getNet]
@@ -445,7 +445,9 @@ while {$rerouted} {
       }
     }
     puts "eco: [llength $buffered] ports given a buffer: [join $buffered {, }]"
+  }
 
+  if {$repaired} {
     set balance 0
     set raised 0
     foreach round {1 2 3} {
