@@ -267,6 +267,17 @@ figure.
      - -
      - -
 
+   * - ECO round with the clock buffer's size, first round signed off before its own swaps, second
+       round's route stopped
+     - 9d2eb01
+     - sign-off
+     - +0.009
+     - -
+     - -0.011
+     - -
+     - 4
+     - 15,126
+
 Records
 -------
 

@@ -6,8 +6,9 @@ After the delay cells of the ECO stage, the fifth pass's routed database still h
 the slew limit at SS on 25 nets, 44 memory data inputs that missed hold at FF, 3 register inputs
 that missed hold at SS, and the one short at a via stack of the grid (record Delay cells in the
 ECO stage). This record adds a repair for each to the stage's round at commit d5d998f and runs it
-on the same route. The run's database was lost before sign-off, so its figures are the stage's
-own. Every timing figure rests on the abstract SRAM models and is an estimate.
+on the same route. That run's database was lost before sign-off, so its figures are the stage's
+own. A later run at commit 9d2eb01 also sized the clock driver, and its first round's database was
+signed off. Every timing figure rests on the abstract SRAM models and is an estimate.
 
 Causes
 ======
@@ -178,27 +179,154 @@ stopped there:
    eco: 535 nets routed again
 
 With the clock driver's faster flavour, 243 hold endpoints lay within the margin after the swaps,
-against 290, and the round placed 263 delay cells against 308. Its route, extraction and
-sign-off have not run.
+against 290, and the round placed 263 delay cells against 308. That code was routed only with the
+clock buffer's size below.
 
-Sign-off
-========
+Clock buffer size, two rounds and their sign-off
+================================================
 
-No sign-off ran on this round. The sign-off figures in ``signoff/pending`` are still those of the
-delay-cell round at commit fd26f9b.
+The swaps' faster flavour left ``clknet_3_6_0_clk`` at 0.323 ns in the stage's session, so at
+commit 9d2eb01 the round also sizes a clock buffer over the slew limit. It takes the smallest
+larger size that brings its net under 97% of the limit, or else the size that brings it lowest
+under the limit. The size was judged on the extracted wires of the route. A first run at commit
+96d3dc6 asked for 97% alone, found no such size, and was stopped before its route.
+
+``make eco NUM_CORES=14`` then ran at commit 9d2eb01 on the fifth pass's route, in the same run
+folder, with the stage's route bound now 16 iterations:
+
+.. code-block:: text
+
+   eco: clock net clknet_3_6_0_clk with BUFx16f_ASAP7_75t_SL, slew 315 ps, 24 ps at its input
+   eco: clock net clknet_3_6_0_clk with BUFx24_ASAP7_75t_SL, slew 311 ps, 24 ps at its input
+   eco: clock net clknet_3_6_0_clk sized from BUFx12f_ASAP7_75t_SL to BUFx24_ASAP7_75t_SL, slew 323 to 311 ps, 24 ps at its input
+   eco: 9 drivers sized and 17 buffers on long wires
+   eco: hold round 6, 303 delay cells, 0 endpoints still within the margin
+   eco: _070191_ placed with its pin 1.132 um from the column
+   eco: 599 nets routed again
+
+The first attempt of the route stopped on DRT-1231 at the same scan enable pin as before, at 1,591
+violations. The retry counted 6,885 after iteration 0, 2,793 after iteration 1, 2,023 after
+iteration 3, 1,767 after iteration 6, 1,659 after iteration 10 and 1,636 after iteration 16, the
+last. It took 1 h 25 min. The round's extraction and swaps then read:
+
+.. code-block:: text
+
+   eco: round swap round 3: 0 setup and 468 hold endpoints within margin, 192 swaps faster and 1364 slower in all
+   eco: round 1 leaves 166 hold endpoints within the margin and 4 nets over the limits
+
+The clock net's three far leaves read 0.326 to 0.329 ns again. A scratch session on the round's
+extraction tried the driver's sizes on the new wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - driver of ``clknet_3_6_0_clk``
+     - slew at ``clkbuf_leaf_40_clk/A``, route's wires
+     - the same, round's wires
+   * - BUFx12f, L flavour
+     - 0.328 ns
+     - 0.346 ns
+   * - BUFx12f, SL flavour
+     - 0.322 ns
+     - 0.341 ns
+   * - BUFx16f, SL flavour
+     - 0.315 ns
+     - 0.334 ns
+   * - BUFx24, SL flavour
+     - 0.311 ns
+     - 0.329 ns
+
+The round routed the clock net again, since its driver changed, and the new route of the net is
+18 ps slower at its far leaves for every size, with nearly the same capacitance (54.8 fF before,
+55.3 fF after). The net runs from x = 190 um to leaves at x = 79 um, so its wire sets the slew, and
+a larger driver is worth only what the old wires keep. The size alone helps only if the driver
+keeps its routed wires, which the stage does not yet do.
+
+The second round put 189 delay cells at the 166 endpoints and asked the global router for 339
+nets. The incremental global route took up 822, since it also reroutes every net through a GCell
+over capacity. The detailed route counted 25,949 violations after iteration 0, 8,059, 6,793 and
+4,584 after iterations 1 to 3, against 6,885, 2,793, 2,616 and 2,023 in the first round. It then
+stopped on DRT-1231 at the scan enable pin of ``u_fetch.entry_data[384]``, and the retry counted
+28,941, 11,100 and 9,786 after its first three iterations. That route was stopped for time, so the
+stage saved no database of its second round.
+
+Sign-off of the first round
+---------------------------
+
+The first round's database, ``5_3_eco_round1.odb``, was saved after its route and before its
+own swaps and second round. It went through final, GDS and ``signoff run --record`` at commit
+9d2eb01 in a run folder of its own, with the views and the project's own checks beside it. A first
+sign-off, run beside the second round's route, was ended by the kernel's out-of-memory killer and
+was run again alone. The verdict is SIGNOFF FAIL with 21 passed, drc and clocks failed, and
+mutants, routing, lvs, slack and electrical open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - delay cells (commit fd26f9b)
+     - first round (commit 9d2eb01)
+   * - setup at SS
+     - +0.010 ns
+     - +0.009 ns
+   * - hold at SS
+     - -0.016 ns, 3 endpoints
+     - -0.011 ns, 9 endpoints
+   * - hold at TT
+     - met
+     - met, +0.010 ns
+   * - hold at FF
+     - -0.0135 ns, 44 endpoints
+     - -0.0027 ns, 27 endpoints
+   * - slew misses at SS / TT / FF
+     - 65 / 26 / 25
+     - 12 / 6 / 7
+   * - capacitance misses
+     - 1
+     - 0
+   * - ports on logic with no buffer
+     - 16
+     - 16
+   * - routing check
+     - 1 short
+     - 45 markers
+   * - LVS shorts
+     - 1
+     - 4
+   * - DRC beyond a stock block's
+     - none
+     - M4.S.1 and V3.S.2, 2 each
+   * - port-register skew at TT / FF
+     - met
+     - 58.8 / 60.6 ps against 55.6 ps
+
+The 45 routing markers lie in two places. 28 are in the 20 um round the via-stack column at
+x = 179.29 um, where the write data of bank 4 and the leaf net ``clknet_2_3__leaf_gate_clone_net_46``
+cross, and both DRC rules fail there, at 179.24, 100.15 um. 16 lie round 123.8, 132.7 um. The
+moved inverter left the column, but the flop's D pin and its neighbours' nets stay under it. The
+port-register skew fails at one register, ``g_bank[1].u_bank.write_line[219]``, 0.482 ns against a
+mean of 0.423 ns at TT. The hold misses at SS are again the ``out_data`` inputs of bank 1, and those
+at FF are lane request registers into bank 2's row registers, which the round's own swaps and
+second round were to repair.
+
+The port-buffer item of the electrical check had failed on the same 16 ports in every sign-off
+since the threshold swaps, under the electrical row of the pending list, whose text named only
+slew and capacitance. The stage gave ports their buffers only at ``ECO_REPAIR=2``. At commit
+f576239 it gives them in the first round at every level. A run of the stage up to its route at that
+commit gave 19 ports a buffer, among them ``axi_arready``, ``axi_rid[0]`` and ``rst_n``, and
+legalized them with the round's other cells. That round has not been routed.
+
+.. image:: art_top_eco_round1.png
+   :width: 100%
 
 Not checked
 ===========
 
-The record has no layout picture, since the round's database was lost. Whether the cell swap
-cleared the via-stack short is not known. The stage's marker report
-cannot tell, and no sign-off routing check or LVS ran. The hold of the memory pins and of the
-three ``out_data`` inputs after the route, and the shift mode, were not timed. The second round's
-route did not run. Scratch sessions measured the drivers, the delay cells' setup slack and the
-sizes of ``clkbuf_3_6_0_clk``. Its faster flavour took its three leaves to 0.322 ns and the hold
-of ``out_data[63]`` at SS from -16.1 to -9.3 ps. BUFx16f took the leaves to 0.3196 ns in the same
-flavour and to 0.315 ns in the faster one, but it is wider than the driver and would move the
-tree net's pins.
-
-The repeaters halfway along the wires and the clock driver's flavour have not been routed or
-timed after a route.
+The record has no layout picture of the run at commit d5d998f, since its database was lost. The
+second round of the run at commit 9d2eb01 was stopped in its route, so its delay cells were never
+timed after a route, and the sign-off above is of a database without the first round's own swaps.
+The cause of DRT-1231 on the first attempt of every ECO route was not found. The cause of the
+second round's higher route counts was read only from the global router's net count. Whether a
+second round in a session of its own, which would start the detailed router without the first
+round's markers, routes better was not tried. The clock driver's size with its routed wires kept
+was not tried.
