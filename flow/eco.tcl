@@ -110,20 +110,12 @@ proc port_registers {} {
   return $registers
 }
 
+# The mean is that of the port registers, as in sign-off's figure. The mean of all registers on
+# the clock lay 5 ps later at FF on the third session's route.
 proc clock_offsets {registers edge} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-      continue
-    }
-    set total [expr {$total + [get_property $pin $edge]}]
-    incr count
-  }
-  set mean [expr {$total / $count}]
-  return [lmap inst $registers {
-    list $inst [expr {[get_property [get_pins [$inst getName]/CLK] $edge] - $mean}]
-  }]
+  set arrivals [lmap inst $registers {get_property [get_pins [$inst getName]/CLK] $edge}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [lmap inst $registers arrival $arrivals {list $inst [expr {$arrival - $mean}]}]
 }
 
 proc report_port_registers {stage registers} {
@@ -986,6 +978,107 @@ if {$fourth && $::env(ECO_REPAIR) >= 1} {
   }
   filler_placement [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
   global_connect
+}
+# latest port register
+# In the fourth session, while the latest port register lies more than 50 ps after the port
+# registers' mean at either arrival, the clock cells above it that lie above no other port
+# register take the next faster flavour, from the register up, one at a time. A swap changes no
+# wire. It is kept if the worst hold stays at 2 ps or above, or at its value before where that is
+# lower, and the worst setup at SS stays met. The limit is 55.55 ps, and 50 ps leaves room for
+# sign-off's extraction, which read this register 0.1 ps apart from this session on the third
+# session's route and 1.5 ps apart between two routes. There g_bank[1].u_bank.write_line[219] lay
+# 55.75 ps late at FF, alone under its leaf buffer, behind five delay buffers that the tree
+# builder put in before the route made its leaf net 105 ps slower.
+proc clock_cells {inst} {
+  set cells {}
+  set pin [get_pins [$inst getName]/CLK]
+  while {[set net [get_nets -quiet -of_objects $pin]] ne ""} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    lappend cells $name
+    set pin [get_pins -quiet $name/CLK]
+    if {$pin eq ""} {
+      set pin [get_pins -quiet $name/A]
+    }
+    if {$pin eq ""} {
+      break
+    }
+  }
+  return $cells
+}
+
+proc latest_port_register {} {
+  set latest ""
+  set worst -1e9
+  foreach edge {arrival_max_rise arrival_min_rise} {
+    foreach entry [clock_offsets $::ports $edge] {
+      lassign $entry inst offset
+      if {$offset > $worst} {
+        set latest $inst
+        set worst $offset
+      }
+    }
+  }
+  return [list $latest $worst]
+}
+
+proc register_lateness {inst} {
+  lmap edge {arrival_max_rise arrival_min_rise} {
+    lindex [lsearch -exact -inline -index 0 [clock_offsets $::ports $edge] $inst] 1
+  }
+}
+
+proc worst_setup {} {
+  get_property [lindex [find_timing_paths -path_delay max -corner slow] 0] slack
+}
+
+if {$fourth && $::env(ECO_REPAIR) >= 1} {
+  set above {}
+  foreach inst $ports {
+    foreach name [clock_cells $inst] {
+      dict incr above $name
+    }
+  }
+  set late_limit 50.0
+  set tried {}
+  while {[lindex [set latest [latest_port_register]] 1] > $late_limit} {
+    set inst [lindex $latest 0]
+    if {[dict exists $tried $inst]} {
+      puts [format "eco: %s left %.2f ps after the port registers' mean" [$inst getName] [lindex $latest 1]]
+      break
+    }
+    dict set tried $inst 1
+    foreach name [clock_cells $inst] {
+      if {[dict get $above $name] > 1} {
+        break
+      }
+      set master [get_property [get_cells $name] ref_name]
+      set faster [flavour $master 1]
+      if {$faster eq ""} {
+        continue
+      }
+      set hold_floor [expr {min([worst_hold], 2.0)}]
+      set setup_floor [expr {min([worst_setup], 0.0)}]
+      replace_cell $name [lindex [get_lib_cells */$faster] 0]
+      set hold [worst_hold]
+      set setup [worst_setup]
+      set late [register_lateness $inst]
+      puts [format "eco: clock cell %s from %s to %s, %s %.2f and %.2f ps after the mean, worst hold %.1f ps, worst setup %.1f ps" \
+        $name $master $faster [$inst getName] {*}$late $hold $setup]
+      if {$hold < $hold_floor || $setup < $setup_floor} {
+        replace_cell $name [lindex [get_lib_cells */$master] 0]
+        continue
+      }
+      puts $swap_log "lateness $name $master $faster"
+      if {[tcl::mathfunc::max {*}$late] <= $late_limit} {
+        break
+      }
+    }
+  }
 }
 close $swap_log
 
