@@ -913,13 +913,18 @@ proc port_lateness {} {
   }
 }
 
-proc worst_hold {} {
+# find_timing_paths gives the worst path of each path group, and the first is not the worst one.
+# A path that it gave is freed by its next call.
+proc worst_slack_of {kind corner} {
   set worst 1e9
-  foreach corner {slow fast} {
-    set path [lindex [find_timing_paths -path_delay min -corner $corner] 0]
+  foreach path [find_timing_paths -path_delay $kind -corner $corner] {
     set worst [expr {min($worst, [get_property $path slack])}]
   }
   return $worst
+}
+
+proc worst_hold {} {
+  expr {min([worst_slack_of min slow], [worst_slack_of min fast])}
 }
 
 if {$fourth && $::env(ECO_REPAIR) >= 1} {
@@ -1033,7 +1038,7 @@ proc register_lateness {inst} {
 }
 
 proc worst_setup {} {
-  get_property [lindex [find_timing_paths -path_delay max -corner slow] 0] slack
+  worst_slack_of max slow
 }
 
 if {$fourth && $::env(ECO_REPAIR) >= 1} {
