@@ -6,10 +6,10 @@ source $project/flow/extraction.tcl
 # makes the threshold swaps and the delay cells at registers, as in the sign-off of commit fd26f9b.
 # The second reads the first's database and gives the ports their buffers, repairs the nets over
 # the slew limit at their drivers and puts the delay cells of memory pins. The third routes the
-# nets at the second's markers again, with a repeater on each wire still over the slew limit, and
-# the fourth sizes drivers in place without a route. A second round in the first's process took up
-# 822 nets in its incremental global route, every net through a GCell over capacity, against 339
-# that it asked for, and its detailed route carried the first round's markers.
+# nets at the second's markers again, and the fourth sizes drivers in place without a route. A
+# second round in the first's process took up 822 nets in its incremental global route, every net
+# through a GCell over capacity, against 339 that it asked for, and its detailed route carried the
+# first round's markers.
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
 set first [expr {$from eq "5_2_route"}]
@@ -305,7 +305,7 @@ proc long_wires {} {
 }
 set long_wires [long_wires]
 puts "eco: [dict size $long_wires] nets over the slew or capacitance limit after the swaps"
-if {!($second || $third) || $::env(ECO_REPAIR) < 1} {
+if {!$second || $::env(ECO_REPAIR) < 1} {
   set long_wires {}
 }
 
@@ -402,7 +402,7 @@ proc larger_sizes {master} {
 # the wires of three memory outputs near its new cells, and their hold went from +4.4 ps to
 # -16.1 ps at SS, which the second session repairs.
 set rerouted [expr {$::env(ECO_REPAIR) >= 1 && $markers <= 300 && !$fourth
-  && ($second || $repaired || ([dict size $hold_ends] && !$third) || [dict size $long_wires] || $markers)}]
+  && ($second || $repaired || ([dict size $hold_ends] && !$third) || $markers)}]
 set hold_count 0
 set hold_cell_at {}
 set prefix [dict get {5_3_eco eco 5_4_eco eco_second 5_5_eco eco_third 5_6_eco eco_fourth} $to]
@@ -556,10 +556,7 @@ if {$rerouted} {
   # route a BUFx6f at the driver of such a net left its far loads at up to 0.503 ns, since the
   # wire's resistance sets their slew, and one at the far loads' centre left the driver a wire as
   # long as before.
-  # The third session repairs the nets that the second session's route left over the limit. Its
-  # repeaters take a name of its own, and the second's keep the names of their recorded run.
   set slew_target [expr {0.9 * 320.0}]
-  set wire_prefix [expr {$second ? "eco_wire" : "${prefix}_wire"}]
   set sized 0
   set wire_buffers 0
   dict for {name driver_name} $long_wires {
@@ -612,7 +609,7 @@ if {$rerouted} {
     }
     set location [list [expr {($dx + $sum_x / [llength $far]) / 2.0}] [expr {($dy + $sum_y / [llength $far]) / 2.0}]]
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net -load_pins $far -location $location \
-      -buffer_name ${wire_prefix}_buffer_$wire_buffers -net_name ${wire_prefix}_net_$wire_buffers
+      -buffer_name eco_wire_buffer_$wire_buffers -net_name eco_wire_net_$wire_buffers
     puts [format "eco: %s, %d of %d loads beyond %.0f um take a repeater at %.1f %.1f, slew %.0f ps before, %.0f ps with %s" \
       $name [llength $far] [llength $loads] [expr {0.5 * $reach}] {*}$location $before {*}[lreverse $best]]
   }
