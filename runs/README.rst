@@ -298,6 +298,26 @@ figure.
      - 0
      - 15,129
 
+   * - ECO stage's fourth session with the latest port register's clock cells swapped, sign-off
+     - 29db02c
+     - sign-off
+     - +0.008
+     - -
+     - +0.004
+     - -
+     - 0
+     - 15,129
+
+   * - Third session with a repeater on the scan enable net, route stopped after five iterations
+     - f06fd70
+     - ECO route
+     - -
+     - -
+     - -
+     - -
+     - 20
+     - -
+
 Records
 -------
 

@@ -172,14 +172,141 @@ The layout after the four sessions:
 .. image:: art_top_eco_sessions.png
    :width: 600
 
+Latest port register
+--------------------
+
+A scratch session read the third session's route with the fourth session's database. The clock
+of ``g_bank[1].u_bank.write_line[219]`` leaves ``clkbuf_3_6_0_clk`` on ``clknet_3_6_0_clk``,
+reaches the leaf buffer ``clkbuf_leaf_40_clk``, then passes five BUFx4 delay buffers that the tree
+builder put in (``clkdelay_323`` to ``clkdelay_326`` and ``clkdelay_1246``), the clock gate
+``gate_clone_16`` and two buffers of its gated tree. At FF the wire of ``clknet_3_6_0_clk`` to the
+leaf buffer takes 105 ps and ends at a slew of 316 ps, and the delay buffers add 78 ps. The tree
+builder balanced the leaf on placement estimates, before the route made that wire slow. The
+register is the only port register below the leaf buffer. The next latest port register lies
+26.8 ps after the mean at FF:
+
+.. code-block:: text
+
+   arrival_min_rise mean 318.0591861903051
+     late g_bank[1].u_bank.write_line[219]$_DFF_P_   373.81 +55.75
+     late g_bank[3].u_bank.out_data[129]$_DFF_P_     344.88 +26.83
+     late u_node_write.skid_data[254]$_DFF_P_        338.14 +20.08
+
+The session's figure of 55.75 ps agrees with sign-off's 55.66 ps within 0.1 ps. The mean is that
+of the 1,114 port registers that the session finds. The session's summary line had used the mean
+of all registers on the clock, which lies 5 ps later at FF and read the register at 50.6 ps. From
+commit c6e7366 both use the port registers' mean.
+
+A threshold swap changes no wire, so the cells on the register's clock path can take their faster
+flavour without a route. From commit c6e7366 the fourth session does so while the latest port
+register lies more than 50 ps after the mean at either arrival. It walks from the register up its
+clock path and stops at the first cell above another port register. Each swap is kept if the
+worst hold stays at 2 ps or above, or at its value before where that is lower, and the worst setup
+at SS stays met. At commit 29db02c the worst setup and hold are taken over every path group.
+Before, the first group's path was taken, which for setup was the ``set_max_delay`` group at
+417 ps rather than the clock group's 7 ps. The session at commit 29db02c, run again from the
+third session's database in run folder ``pass11``, logged:
+
+.. code-block:: text
+
+   eco: clock cell clkbuf_2_3__f_gate_clone_net_16 from BUFx16f_ASAP7_75t_L to BUFx16f_ASAP7_75t_SL, g_bank\[1\].u_bank.write_line\[219\]$_DFF_P_ 56.13 and 54.75 ps after the mean, worst hold 4.5 ps, worst setup 6.5 ps
+   eco: clock cell clkbuf_0_gate_clone_net_16 from BUFx16f_ASAP7_75t_L to BUFx16f_ASAP7_75t_SL, g_bank\[1\].u_bank.write_line\[219\]$_DFF_P_ 50.97 and 53.85 ps after the mean, worst hold 4.5 ps, worst setup 6.5 ps
+   eco: clock cell gate_clone_16 from ICGx1_ASAP7_75t_R to ICGx1_ASAP7_75t_L, g_bank\[1\].u_bank.write_line\[219\]$_DFF_P_ 41.64 and 51.40 ps after the mean, worst hold 4.5 ps, worst setup 6.5 ps
+   eco: clock cell clkdelay_1246 from BUFx4_ASAP7_75t_L to BUFx4_ASAP7_75t_SL, g_bank\[1\].u_bank.write_line\[219\]$_DFF_P_ 37.25 and 50.39 ps after the mean, worst hold 4.5 ps, worst setup 6.5 ps
+   eco: clock cell clkdelay_326 from BUFx4_ASAP7_75t_L to BUFx4_ASAP7_75t_SL, g_bank\[1\].u_bank.write_line\[219\]$_DFF_P_ 33.41 and 49.60 ps after the mean, worst hold 4.5 ps, worst setup 6.5 ps
+
+The first figure is at the late arrival, whose largest value comes from SS, and the second at the
+early arrival, whose smallest comes from FF. The flavours move the register far less at FF than at
+SS. Five swaps took it from 55.75 to 49.60 ps at FF. The limit of 50 ps leaves 5.55 ps below
+sign-off's limit, for the 1.5 ps that the register moved between two extractions of nearly the
+same route. The same session sized ``clknet_3_6_0_clk``'s driver as at commit 21006dc and left
+``net3401`` at 326.9 ps.
+
+Sign-off of the swaps
+---------------------
+
+``make final.gds`` and ``signoff run --record -j 14`` with the views and the project's own checks
+ran at commit 29db02c in run folder ``pass11``, on the fourth session's database above. The verdict
+is SIGNOFF OPEN with 24 checks passed. The clocks check passes at every corner, and what fails is
+all under the pending rows of mutants, routing, LVS and electrical:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 3761 s
+   OPEN  electrical   7 of 13 items passed, 1462 s
+   OPEN  routing      4 of 6 items passed, 3367 s
+   OPEN  lvs          6 of 7 items passed, 1183 s
+   SIGNOFF OPEN art_top (not signed off): 24 passed; open: mutants, routing, lvs, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+At FF the register now arrives 46.9 ps after the mean. At SS the widest port register is an early
+one, ``g_lane[0].u_lane.next_held[214]``, at 29.4 ps before the mean:
+
+.. code-block:: text
+
+   pass port_skew/func/SS/clk: 0.029362 ns (at most 0.05555), g_lane[0].u_lane.next_held[214]$_SDFF_PP0_/CLK at 0.5309, mean 0.5603; 0 of 1116 port registers over
+   pass port_skew/func/TT/clk: 0.038774 ns (at most 0.05555), g_bank[1].u_bank.write_line[219]$_DFF_P_/CLK at 0.4615, mean 0.4227; 0 of 1116 port registers over
+   pass port_skew/func/FF/clk: 0.046866 ns (at most 0.05555), g_bank[1].u_bank.write_line[219]$_DFF_P_/CLK at 0.3933, mean 0.3465; 0 of 1116 port registers over
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - four sessions (21006dc)
+     - clock cells swapped (29db02c)
+   * - setup at SS, TT and FF (ns)
+     - +0.008, +0.121, +0.175
+     - +0.008, +0.120, +0.175
+   * - hold at SS, TT and FF (ns)
+     - +0.010, +0.012, +0.002
+     - +0.012, +0.010, +0.004
+   * - widest port register at SS, TT and FF
+     - 49.3, 53.7, 55.7 ps
+     - 29.4, 38.8, 46.9 ps
+   * - pins over the slew limit at SS, TT and FF
+     - 3, 2, 3
+     - 3, 2, 3
+   * - routing markers and LVS shorts
+     - 1 and 1, the via-stack short
+     - the same
+   * - DRC beyond a stock block's
+     - none
+     - none
+   * - cell area
+     - 15,129 um2
+     - 15,129 um2
+   * - power at TT on the workload
+     - 166.8 mW
+     - 166.8 mW
+
+The swaps change only the cells' threshold flavour, so the layout and its picture above stand.
+``runs/signoff.csv`` is from this run.
+
+The first sign-off of this database read the final database of commit 21006dc, since the run
+script named the fourth session's database as old to make, so make did not build the final
+database again. It gave the figures of commit 21006dc to the last digit and was set aside. The
+script no longer names that database or the final one.
+
+Repeater on the scan enable net
+-------------------------------
+
+``net3401`` runs from ``wire3417``, a BUFx12f of the SL flavour at (209, 93) um, to the SE pins of
+21 clock gates and to ``wire3416``, over 42.8 fF of wire. The three far pins read 322 to 327 ps
+at SS, and the largest size of the driver leaves them at 323 ps. Commit f06fd70 let the third
+session repair such a net as the second does, with a BUFx6f halfway to its far loads, and route it
+with the marker nets. A trial in run folder ``pass12`` put the repeater at (227.9, 101.4) um for 7
+of the 22 loads. Its detailed route counted 363, 67, 43, 20 and 20 violations after five
+iterations, against 110, 32, 18, 10 and 10 for the third session without the repeater at commit
+bb166d2. It was stopped during the sixth iteration, since the sign-off above needed the memory and
+the time left would not have covered a second sign-off. Commit b645206 reverts the change, so the
+flow keeps the third session that the signed-off database came from.
+
 What failed or was not checked
 ------------------------------
 
-* The clocks check fails at FF by 0.11 ps. The next step is a session that reads the port
-  registers' clock at each corner as sign-off does and keeps the second session's changes from
-  moving the latest one, or balances that register's leaf.
-* The first session was not run at commit 21006dc. The run reused its database from commit
-  fd26f9b, and a build from a clean checkout runs it in this form for the first time.
-* The scan enable net ``net3401`` needs a repeater and a route.
+* The first session was not run at commits 21006dc or 29db02c. The runs reused its database from
+  commit fd26f9b, and a build from a clean checkout runs it in this form for the first time.
+* The scan enable net ``net3401`` still needs a repeater and a route. The third session's trial
+  with one was stopped for time after five iterations of its route, at 20 violations.
 * The via-stack short stays, as the routing and LVS pending rows say.
-
+* The port-register figure at FF rests on the session's reading within 0.1 ps of sign-off's on this
+  route. The stage keeps 5.55 ps of room for another route's extraction, which has not been tried.
